@@ -90,3 +90,11 @@ export ECO_HOLD_BUFFER       := BUFx2_ASAP7_75t_R
 export ECO_HOLD_BUFFER_DELAY := 10
 # Nets of cells within this many um of a new buffer are routed again with it.
 export ECO_NEIGHBOUR_REACH   := 2.0
+# Each input port that meets logic, and each output driven by other than a buffer, gets this buffer.
+export ECO_PORT_BUFFER       := BUFx4_ASAP7_75t_R
+# A driver whose routed slew at SS comes within this share of the limit is upsized.
+export ECO_SLEW_MARGIN       := 0.10
+# A clock gate whose output slew at TT exceeds this many ps gets the next larger gate.
+export ECO_CLOCK_SLEW        := 55
+# Runs of the stage before it gives up on pins without an access point.
+export ECO_ROUTE_ATTEMPTS    := 4
