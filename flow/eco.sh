@@ -1,11 +1,22 @@
 #!/bin/bash
 # Rainstorm-BSC ECO stage
-# Runs flow/eco.tcl on the routed database. When detailed routing stops on a pin that has no
+# Lists the clock drivers that are slow at TT (flow/eco_clock_drivers.tcl), then runs
+# flow/eco.tcl on the routed database. When detailed routing stops on a pin that has no
 # access point (DRT-1231), the pin is added to $REPORT_DIR/eco_reroute_pins.txt and the stage
 # runs again from the same database, so that eco.tcl also removes the wires of that pin's net and
 # of its neighbours' nets before routing. Any other failure, or more than ECO_ROUTE_ATTEMPTS runs,
 # fails the stage.
 set -u -o pipefail
+
+# Clock drivers that are slow at TT, from a session with that corner alone
+export CLOCK_DRIVERS=$REPORT_DIR/eco_clock_drivers.txt
+if ! openroad -no_init -exit -threads "$ROUTE_THREADS" "$FLOW_DIR/eco_clock_drivers.tcl" \
+     > "$REPORT_DIR/eco_clock_drivers.log" 2>&1; then
+  cat "$REPORT_DIR/eco_clock_drivers.log"
+  echo "eco.sh: the clock-driver session failed" >&2
+  exit 1
+fi
+grep '^eco_clock_drivers:' "$REPORT_DIR/eco_clock_drivers.log"
 
 pins=$REPORT_DIR/eco_reroute_pins.txt
 : > "$pins"
@@ -13,6 +24,7 @@ export ECO_REROUTE_PINS=$pins
 attempt=1
 while true; do
   log=$REPORT_DIR/eco_attempt_$attempt.log
+  export ECO_LOG=$log
   echo "eco.sh: attempt $attempt of $ECO_ROUTE_ATTEMPTS, pins to route again: $(wc -l < "$pins")"
   status=0
   openroad -no_init -exit -threads "$ROUTE_THREADS" "$FLOW_DIR/eco.tcl" > "$log" 2>&1 || status=$?

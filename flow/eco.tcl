@@ -1,22 +1,362 @@
-# Rainstorm-BSC timing ECO on the routed block
+# Rainstorm-BSC ECO on the routed block
+# One round of changes on the detailed-route database, judged on its extracted wires:
+#   1. drivers of nets whose slew at SS comes within ECO_SLEW_MARGIN of the limit get a larger
+#      cell, or a buffer where no larger cell may be used;
+#   2. each input that meets logic, and each output that no buffer drives, gets ECO_PORT_BUFFER;
+#   3. cells on paths that miss setup become SLVT (same footprint, same wires), and then take
+#      larger sizes where the timer shows a gain;
+#   4. hold misses get RVT buffers ahead of the data pin;
+#   5. clock nets that are slow at TT (listed by flow/eco_clock_drivers.tcl) are split.
+# Every change is made in the database itself (swapMaster, new instances and nets), which the
+# timer follows, so the extracted wires of every unchanged net stay in use; the resizer is not
+# used, since it stops on a session that holds extracted wires (EST-0104). Only the changed and
+# new cells move, and only their nets, their neighbours' nets and the nets of pins named in
+# ECO_REROUTE_PINS are routed again.
 
 set_thread_count $::env(ROUTE_THREADS)
 read_db $::env(INPUT_DB)
 source $::env(FLOW_DIR)/corners.tcl
 set block [ord::get_db_block]
 
-# Read the extracted wires
-foreach corner {SS FF} {
-  read_spef -corner $corner $::env(SPEF)
+proc read_routed_wires {} {
+  foreach corner {SS FF} {
+    read_spef -corner $corner $::env(SPEF)
+  }
 }
+read_routed_wires
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 report_corners eco_before
+puts "eco_before: [sta::max_slew_violation_count] pins over their slew limit"
 
-# Find the hold misses
+# Open the routing for changes
+# Cell changes need the incremental router running (signal 11 in the router's callback without
+# it); the router then routes again the nets that the changes touch.
+remove_fillers
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Cells that this round changes or adds, by name
+set changed {}
+
+proc dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The next larger cell of the same function and flavour, or "" where there is none
+# Cell names are FUNCTIONxDRIVE_ASAP7_75t_FLAVOUR; the candidates share the function and flavour,
+# and the next one by area is taken. Clock gates are excluded from synthesis and repair, so
+# their sizes are allowed here by name.
+proc larger_cell {master} {
+  if {![regexp {^(.+?)x[0-9p]+[a-zA-Z]*_ASAP7_75t_(L|R|SL)$} $master -> function flavour]} {
+    return ""
+  }
+  set area [get_property [lindex [get_lib_cells */$master] 0] area]
+  set best ""
+  set best_area 0
+  foreach lib_cell [get_lib_cells */${function}x*_ASAP7_75t_$flavour] {
+    set name [get_name $lib_cell]
+    if {![regexp "^${function}x\[0-9p\]+\[a-zA-Z\]*_ASAP7_75t_$flavour\$" $name]} {
+      continue
+    }
+    if {$function eq "ICG"} {
+      if {[string match *DC* $name]} {
+        continue
+      }
+    } elseif {[dont_use $name]} {
+      continue
+    }
+    set candidate [get_property $lib_cell area]
+    if {$candidate > $area && ($best eq "" || $candidate < $best_area)} {
+      set best $name
+      set best_area $candidate
+    }
+  }
+  return $best
+}
+
+proc upsize {inst_name reason} {
+  global block changed
+  set inst [$block findInst $inst_name]
+  set master [[$inst getMaster] getName]
+  set larger [larger_cell $master]
+  if {$larger eq ""} {
+    return 0
+  }
+  if {![$inst swapMaster [[ord::get_db] findMaster $larger]]} {
+    error "eco: $inst_name could not take $larger"
+  }
+  dict set changed $inst_name "$reason: $master to $larger"
+  return 1
+}
+
+# A new buffer between a net's driver and all of its loads (an output port moves with the loads)
+proc buffer_after {net_name master name} {
+  global block
+  set net [$block findNet $net_name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set buffered [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      $bterm disconnect
+      $bterm connect $buffered
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  return $buffer
+}
+
+# A new buffer ahead of one load pin
+proc buffer_before {iterm master name} {
+  global block
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set buffered [odb::dbNet_create $block ${name}_net]
+  $iterm disconnect
+  $iterm connect $buffered
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  return $buffer
+}
+
+proc place_at {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc worst_sink_slew {driver_inst} {
+  set worst 0
+  foreach pin [get_pins -of_objects [get_cells $driver_inst] -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set slew [get_property $load slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+# 1. Slow data nets
+# Each pin over the limit less the margin names its net's driver; a driver without a larger
+# cell that the flow may use gets a buffer after it instead.
+# A buffered net keeps only its old extracted wire, which no longer describes it, so its driver
+# is not judged again.
+set slew_limit [expr {320.0 * (1.0 - $::env(ECO_SLEW_MARGIN))}]
+set buffered 0
+set buffered_drivers {}
+for {set round 1} {$round <= 3} {incr round} {
+  # A changed cell's nets keep their extracted wires, which stay close to what they will be
+  # after the change; they are read again before each measurement.
+  read_routed_wires
+  set drivers {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    if {[get_property $pin slew_max] <= $slew_limit} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 1 && [lsearch -exact $buffered_drivers \
+          [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]] < 0} {
+      dict set drivers [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName] \
+        [[sta::sta_to_db_net $net] getName]
+    }
+  }
+  if {[dict size $drivers] == 0} {
+    break
+  }
+  dict for {inst net} $drivers {
+    puts [format "eco: slew round %d, %s (%s) drives %s" $round $inst \
+      [[[$block findInst $inst] getMaster] getName] $net]
+    if {![upsize $inst "data slew, round $round"]} {
+      incr buffered
+      set name eco_slew_$buffered
+      set buffer [buffer_after $net $::env(ECO_PORT_BUFFER) $name]
+      lappend buffered_drivers $inst
+      set box [[$block findInst $inst] getBBox]
+      place_at $buffer [$box xMax] [$box yMin]
+      dict set changed $name "data slew, round $round: buffer after $inst"
+    }
+  }
+  puts "eco: slew round $round, [dict size $drivers] drivers over [format %.0f $slew_limit] ps"
+}
+
+# 2. Port buffers
+set ports 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[lsearch -exact {clk_pix clk_cfg} $name] >= 0 || $net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set direction [string tolower [$bterm getIoType]]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set io [[$iterm getMTerm] getIoType]
+    set master [[[$iterm getInst] getMaster] getName]
+    if {($direction eq "input" && $io eq "INPUT") || ($direction eq "output" && $io eq "OUTPUT")} {
+      if {![string match BUF* $master]} {
+        set bare 1
+      }
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  incr ports
+  lassign [$bterm getFirstPinLocation] found x y
+  set buffer eco_port_$ports
+  place_at [buffer_after [$net getName] $::env(ECO_PORT_BUFFER) $buffer] $x $y
+  dict set changed $buffer "port buffer for $direction $name"
+}
+puts "eco: $ports port buffers"
+read_routed_wires
+report_corners eco_after_sizes
+puts "eco_after_sizes: [sta::max_slew_violation_count] pins over their slew limit"
+
+# 3. Flavour swaps on the setup paths
+# Each LVT or RVT cell on the data part of a path that misses setup at SS becomes its SLVT twin,
+# which has the same footprint and pins, so no wire changes. Rounds go on until setup is met, or
+# no path has a cell left to swap.
+proc sequential {master} {
+  return [regexp {^(SDF|DFF|ICG|DHL|DLL|fakeram)} $master]
+}
+set swapped 0
+for {set round 1} {$round <= 4} {incr round} {
+  set ends [find_timing_paths -path_delay max -corner SS -group_path_count 1000 \
+              -endpoint_path_count 1 -slack_max $::env(SETUP_MARGIN)]
+  if {[llength $ends] == 0} {
+    break
+  }
+  set twins {}
+  foreach end $ends {
+    set cells {}
+    # The last pin is the endpoint, on the capturing register.
+    foreach pin [lrange [[$end path] pins] 0 end-1] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[sequential [[$inst getMaster] getName]]} {
+        # The data part starts after the last register or clock gate on the path.
+        set cells {}
+        continue
+      }
+      if {[lsearch -exact $cells [$inst getName]] < 0} {
+        lappend cells [$inst getName]
+      }
+    }
+    foreach name $cells {
+      set master [[[$block findInst $name] getMaster] getName]
+      if {[regexp {^(.+_ASAP7_75t_)(L|R)$} $master -> stem]
+          && [[ord::get_db] findMaster ${stem}SL] ne "NULL"} {
+        dict set twins $name ${stem}SL
+      }
+    }
+  }
+  if {[dict size $twins] == 0} {
+    break
+  }
+  dict for {name twin} $twins {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![$inst swapMaster [[ord::get_db] findMaster $twin]]} {
+      error "eco: $name could not take $twin"
+    }
+    incr swapped
+  }
+  puts "eco: swap round $round, [llength $ends] endpoints miss setup, [dict size $twins] cells to SLVT"
+}
+report_corners eco_after_swap
+puts "eco: $swapped cells swapped to SLVT"
+
+# Sizing on the setup paths
+# Where SLVT is not enough, each cell of a failing path's data part takes the next larger size
+# in turn, from the endpoint back, and keeps it only if the total negative slack at SS falls.
+# A larger cell loads its driver more, so the timer's verdict decides each step. Sized cells
+# move, so they join the changed cells.
+proc data_cells {end} {
+  set cells {}
+  foreach pin [lrange [[$end path] pins] 0 end-1] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[sequential [[$inst getMaster] getName]]} {
+      set cells {}
+      continue
+    }
+    if {[lsearch -exact $cells $inst] < 0} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+proc setup_tns {} {
+  return [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene SS] max]]
+}
+set sized 0
+for {set round 1} {$round <= 3} {incr round} {
+  set ends [find_timing_paths -path_delay max -corner SS -group_path_count 1000 \
+              -endpoint_path_count 1 -slack_max $::env(SETUP_MARGIN)]
+  if {[llength $ends] == 0} {
+    break
+  }
+  set kept 0
+  foreach end $ends {
+    foreach inst [lreverse [data_cells $end]] {
+      set master [[$inst getMaster] getName]
+      set larger [larger_cell $master]
+      if {$larger eq ""} {
+        continue
+      }
+      set before [setup_tns]
+      $inst swapMaster [[ord::get_db] findMaster $larger]
+      if {[setup_tns] > $before + 0.1} {
+        dict set changed [$inst getName] "setup sizing, round $round: $master to $larger"
+        incr kept
+      } else {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      }
+    }
+  }
+  incr sized $kept
+  puts "eco: sizing round $round, [llength $ends] endpoints miss setup, $kept cells kept larger"
+  if {$kept == 0} {
+    break
+  }
+}
+report_corners eco_after_sizing
+puts "eco: $sized cells sized up for setup"
+
+# 4. Hold buffers
+read_routed_wires
 # Each endpoint that misses hold at either corner, and has setup slack to spare at SS, gets
-# delay buffers ahead of its data pin up to the hold margin. One buffer gives about 10 ps at FF.
+# buffers ahead of its data pin up to the hold margin. One buffer gives about 10 ps at FF.
 set misses {}
 foreach corner {FF SS} {
   foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
@@ -29,30 +369,9 @@ foreach corner {FF SS} {
   }
 }
 puts "eco: [dict size $misses] endpoints miss hold"
-
-# Open the routing for changes
-# The router keeps its guides for every other net, and only the nets of new cells are routed
-# again. Cell changes need the incremental router running, or the resizer stops (signal 11 in
-# the router's callback). The resizer then estimates wires from placement, since it could not
-# rebuild trees from this database's guides (RSZ-0074).
-remove_fillers
-foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-estimate_parasitics -placement
-
-# Swap flavours on the setup paths
-# A flavour swap keeps the footprint, the pins and every wire, so the cells change in place.
-if {[sta::worst_slack -max -scene SS] < 0} {
-  repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin $::env(SETUP_MARGIN) \
-    -repair_tns $::env(ECO_REPAIR_TNS) -max_iterations $::env(ECO_SETUP_ITERATIONS)
-  report_corners eco_after_swap
-}
-
-# Insert the hold buffers
 set inserted 0
 set skipped 0
+set plan {}
 dict for {name slack} $misses {
   set pin [get_pins $name]
   set setup [sta::time_sta_ui [[find_timing_paths -to $pin -path_delay max -corner SS] slack]]
@@ -62,24 +381,140 @@ dict for {name slack} $misses {
     incr skipped
     continue
   }
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  dict set plan $name $count
+}
+dict for {name count} $plan {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  lassign [$iterm getAvgXY] found x y
   for {set i 0} {$i < $count} {incr i} {
     incr inserted
-    insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+    place_at [buffer_before $iterm $::env(ECO_HOLD_BUFFER) eco_hold_$inserted] $x $y
+    dict set changed eco_hold_$inserted "hold buffer for $name"
   }
 }
+read_routed_wires
 puts "eco: $inserted hold buffers inserted, $skipped endpoints left"
+report_corners eco_after_hold
 
-# Place the new buffers
-# Old cells are locked, so only the new buffers move into free sites. A buffer that abuts a flop
-# can take the access points of its pins (DRT-1231 on a scan-enable pin in run 7), so each new
-# buffer keeps two free sites on either side.
-set_placement_padding -instances [get_cells eco_hold_*] -left 2 -right 2
+# 5. Clock nets that are slow at TT
+# In run 7 these were leaf buffers whose six to eight registers lie up to 135 um apart, so the
+# slew comes from the wire and a larger buffer does not cure it. Each such net's sinks are split
+# at the median along the net's longer side, and the half farther from the driver gets a copy of
+# the driver at its centre, fed from the driver's own input net, so that both halves keep about
+# the same clock arrival. A clock gate, which has no such copy, is upsized instead. This comes
+# last: the new nets have no extracted wires until they are routed, so their registers would look
+# early to the hold repair above.
+proc sink_pins {driver_inst} {
+  set sinks {}
+  foreach pin [get_pins -of_objects [get_cells $driver_inst] -filter "direction == output"] {
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      lappend sinks $load
+    }
+  }
+  return $sinks
+}
+
+proc split_clock_net {driver_name clone_name} {
+  global block
+  set driver [$block findInst $driver_name]
+  set input_net [[$driver findITerm A] getNet]
+  set output_net [[$driver findITerm Y] getNet]
+  set sinks {}
+  set xs {}
+  set ys {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $sinks] < 2} {
+    return 0
+  }
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set low [lrange $sinks 0 [expr {$half - 1}]]
+  set high [lrange $sinks $half end]
+  lassign [[$driver findITerm A] getAvgXY] found dx dy
+  set driver_pos [expr {$axis == 1 ? $dx : $dy}]
+  set median [lindex $sinks $half $axis]
+  set far [expr {$driver_pos < $median ? $high : $low}]
+  set cx 0
+  set cy 0
+  foreach sink $far {
+    incr cx [lindex $sink 1]
+    incr cy [lindex $sink 2]
+  }
+  set cx [expr {$cx / [llength $far]}]
+  set cy [expr {$cy / [llength $far]}]
+  set clone [odb::dbInst_create $block [$driver getMaster] $clone_name]
+  set clone_net [odb::dbNet_create $block ${clone_name}_net]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect $input_net
+  [$clone findITerm Y] connect $clone_net
+  foreach sink $far {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  $clone setLocation $cx $cy
+  $clone setPlacementStatus PLACED
+  return [llength $far]
+}
+
+set targets {}
+set fp [open $::env(CLOCK_DRIVERS)]
+while {[gets $fp line] >= 0} {
+  lassign $line inst master slew_tt
+  dict set targets $inst [list $slew_tt [expr {[worst_sink_slew $inst] * $::env(ECO_CLOCK_SLEW) / $slew_tt}]]
+}
+close $fp
+set clones 0
+dict for {inst target} $targets {
+  lassign $target slew_tt slew_ss
+  if {[string match BUF* [get_property [get_cells $inst] ref_name]]} {
+    incr clones
+    set clone eco_clock_$clones
+    set moved [split_clock_net $inst $clone]
+    dict set changed $clone "clock slew [format %.1f $slew_tt] ps at TT: copy of $inst for $moved of its sinks"
+    dict set changed $inst "clock slew [format %.1f $slew_tt] ps at TT: half of its sinks moved to $clone"
+  } else {
+    upsize $inst "clock slew [format %.1f $slew_tt] ps at TT"
+  }
+}
+puts "eco: [dict size $targets] clock drivers slow at TT, $clones split"
+
+# Keep the list of changes
+set out [open $::env(REPORT_DIR)/eco_changes.txt w]
+dict for {name reason} $changed {
+  puts $out "$name $reason"
+}
+close $out
+puts "eco: [dict size $changed] cells changed or added, listed in eco_changes.txt"
+
+# Place the changed cells
+# Old cells are locked, so only the new and resized cells move into free sites. A new buffer that
+# abuts a flop can take the access points of its pins, so each keeps two free sites either side.
+set moving {}
+dict for {name reason} $changed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: $name is not in the database"
+  }
+  lappend moving $inst
+}
+set new_cells [get_cells -quiet eco_*]
+if {[llength $new_cells] > 0} {
+  set_placement_padding -instances $new_cells -left 2 -right 2
+}
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moving $inst] < 0} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -89,51 +524,109 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Drop the wires of every net that touches a new buffer or a cell beside one
-# A new buffer can take the access points of its neighbours' pins, and the router then stops on
-# a net that was not changed (DRT-1231), so the neighbours' nets are routed again too.
-set reach [ord::microns_to_dbu $::env(ECO_NEIGHBOUR_REACH)]
-set buffers {}
-foreach inst [$block getInsts] {
-  if {[string match eco_hold_* [$inst getName]]} {
-    lappend buffers [$inst getBBox]
+# Nets to route again
+# The nets of every changed cell, of every cell within ECO_NEIGHBOUR_REACH of one, and of every
+# pin that detailed routing found without an access point (DRT-1231 stops the router on nets that
+# were not changed) together with that pin's neighbours.
+proc instance_of_pin {pin} {
+  global block
+  set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
   }
+  if {$inst eq "NULL"} {
+    error "eco: the pin $pin to route again names no instance"
+  }
+  return $inst
 }
-set touched {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set near 0
-  foreach buffer $buffers {
-    if {[$box xMax] + $reach >= [$buffer xMin] && [$box xMin] - $reach <= [$buffer xMax]
-        && [$box yMax] + $reach >= [$buffer yMin] && [$box yMin] - $reach <= [$buffer yMax]} {
-      set near 1
-      break
+
+proc unroute_near {boxes} {
+  global block
+  set reach [ord::microns_to_dbu $::env(ECO_NEIGHBOUR_REACH)]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set near 0
+    foreach other $boxes {
+      if {[$box xMax] + $reach >= [$other xMin] && [$box xMin] - $reach <= [$other xMax]
+          && [$box yMax] + $reach >= [$other yMin] && [$box yMin] - $reach <= [$other yMax]} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-  if {!$near} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
   }
+  return [dict size $touched]
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+set boxes {}
+foreach inst $moving {
+  lappend boxes [$inst getBBox]
+}
+set fp [open $::env(ECO_REROUTE_PINS)]
+set reroute_pins 0
+while {[gets $fp line] >= 0} {
+  set line [string trim $line]
+  if {$line ne ""} {
+    lappend boxes [[instance_of_pin $line] getBBox]
+    incr reroute_pins
   }
 }
-puts "eco: [dict size $touched] nets to route again"
+close $fp
+puts "eco: [unroute_near $boxes] nets to route again, with $reroute_pins pins without access from earlier runs"
 
 # Route the changes
+# When the router stops on a pin without an access point, which it names only in the log, that
+# pin's net and its neighbours' nets lose their wires too and the router runs again. The database
+# holds no partial result of a stopped run, since the router writes only at its end.
+proc access_stop_pin {} {
+  set fp [open $::env(ECO_LOG)]
+  set text [read $fp]
+  close $fp
+  set found [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {[llength $found] == 0} {
+    return ""
+  }
+  return [lindex $found end]
+}
+
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_congestion.rpt
-detailed_route \
-  -output_drc $::env(REPORT_DIR)/eco_drc.rpt \
-  -verbose 1
-puts "eco: [drt::detailed_route_num_drvs] violations after routing"
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set stops {}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1} message]} {
+    break
+  }
+  set pin [access_stop_pin]
+  if {$pin eq "" || [lsearch -exact $stops $pin] >= 0 || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
+    error "eco: detailed routing stopped: $message"
+  }
+  lappend stops $pin
+  puts "eco: routing attempt $attempt stopped on $pin; [unroute_near [list [[instance_of_pin $pin] getBBox]]] nets lose their wires and routing runs again"
+}
+set violations [drt::detailed_route_num_drvs]
+puts "eco: $violations violations after routing in [llength $stops] stops"
+if {$violations > 0} {
+  error "eco: $violations routing violations, listed in $::env(REPORT_DIR)/eco_drc.rpt"
+}
+check_antennas -report_file $::env(REPORT_DIR)/eco_antennas.rpt
+puts "eco: [ant::antenna_violation_count] antenna violations"
 
 # Fill and connect
 filler_placement $::env(FILL_CELLS)
@@ -154,3 +647,4 @@ foreach corner {SS FF} {
   read_spef -corner $corner $spef
 }
 report_corners eco_after
+puts "eco_after: [sta::max_slew_violation_count] pins over their slew limit"
