@@ -319,21 +319,22 @@ proc data_cells {end} {
 proc setup_tns {} {
   return [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene SS] max]]
 }
+# Each trial retimes the block, so the trials are capped at ECO_SIZING_TRIALS.
 set sized 0
-for {set round 1} {$round <= 3} {incr round} {
+set trials 0
+proc size_round {round} {
+  global changed trials
   set ends [find_timing_paths -path_delay max -corner SS -group_path_count 1000 \
               -endpoint_path_count 1 -slack_max $::env(SETUP_MARGIN)]
-  if {[llength $ends] == 0} {
-    break
-  }
   set kept 0
   foreach end $ends {
     foreach inst [lreverse [data_cells $end]] {
       set master [[$inst getMaster] getName]
       set larger [larger_cell $master]
-      if {$larger eq ""} {
+      if {$larger eq "" || $trials >= $::env(ECO_SIZING_TRIALS)} {
         continue
       }
+      incr trials
       set before [setup_tns]
       $inst swapMaster [[ord::get_db] findMaster $larger]
       if {[setup_tns] > $before + 0.1} {
@@ -344,11 +345,24 @@ for {set round 1} {$round <= 3} {incr round} {
       }
     }
   }
-  incr sized $kept
-  puts "eco: sizing round $round, [llength $ends] endpoints miss setup, $kept cells kept larger"
-  if {$kept == 0} {
-    break
+  puts "eco: sizing round $round, [llength $ends] endpoints miss setup, $kept cells kept larger, $trials trials so far"
+  return $kept
+}
+# An error in the sizing is reported in capitals and ends it; the sizes that the timer already
+# accepted stay.
+if {[catch {
+  for {set round 1} {$round <= 3} {incr round} {
+    if {[sta::worst_slack -max -scene SS] >= $::env(SETUP_MARGIN)} {
+      break
+    }
+    set kept [size_round $round]
+    incr sized $kept
+    if {$kept == 0} {
+      break
+    }
   }
+} message]} {
+  puts "eco: SIZING STOPPED WITH AN ERROR, $sized sizes kept: $message"
 }
 report_corners eco_after_sizing
 puts "eco: $sized cells sized up for setup"
