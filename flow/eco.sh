@@ -8,9 +8,6 @@
 # fails the stage.
 set -u -o pipefail
 
-# Trials of the setup sizing in eco.tcl, each of which retimes the block (flow/settings.mk may set it)
-export ECO_SIZING_TRIALS=${ECO_SIZING_TRIALS:-400}
-
 # Clock drivers that are slow at TT, from a session with that corner alone
 export CLOCK_DRIVERS=$REPORT_DIR/eco_clock_drivers.txt
 if ! openroad -no_init -exit -threads "$ROUTE_THREADS" "$FLOW_DIR/eco_clock_drivers.tcl" \

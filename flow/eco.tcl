@@ -3,8 +3,7 @@
 #   1. drivers of nets whose slew at SS comes within ECO_SLEW_MARGIN of the limit get a larger
 #      cell, or a buffer where no larger cell may be used;
 #   2. each input that meets logic, and each output that no buffer drives, gets ECO_PORT_BUFFER;
-#   3. cells on paths that miss setup become SLVT (same footprint, same wires), and then take
-#      larger sizes where the timer shows a gain;
+#   3. cells on paths that miss setup become SLVT (same footprint, same wires);
 #   4. hold misses get RVT buffers ahead of the data pin;
 #   5. clock nets that are slow at TT (listed by flow/eco_clock_drivers.tcl) are split.
 # Every change is made in the database itself (swapMaster, new instances and nets), which the
@@ -292,80 +291,6 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 report_corners eco_after_swap
 puts "eco: $swapped cells swapped to SLVT"
-
-# Sizing on the setup paths
-# Where SLVT is not enough, each cell of a failing path's data part takes the next larger size
-# in turn, from the endpoint back, and keeps it only if the total negative slack at SS falls.
-# A larger cell loads its driver more, so the timer's verdict decides each step. Sized cells
-# move, so they join the changed cells.
-proc data_cells {end} {
-  set cells {}
-  foreach pin [lrange [[$end path] pins] 0 end-1] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || $iterm eq ""} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[sequential [[$inst getMaster] getName]]} {
-      set cells {}
-      continue
-    }
-    if {[lsearch -exact $cells $inst] < 0} {
-      lappend cells $inst
-    }
-  }
-  return $cells
-}
-proc setup_tns {} {
-  return [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene SS] max]]
-}
-# Each trial retimes the block, so the trials are capped at ECO_SIZING_TRIALS.
-set sized 0
-set trials 0
-proc size_round {round} {
-  global changed trials
-  set ends [find_timing_paths -path_delay max -corner SS -group_path_count 1000 \
-              -endpoint_path_count 1 -slack_max $::env(SETUP_MARGIN)]
-  set kept 0
-  foreach end $ends {
-    foreach inst [lreverse [data_cells $end]] {
-      set master [[$inst getMaster] getName]
-      set larger [larger_cell $master]
-      if {$larger eq "" || $trials >= $::env(ECO_SIZING_TRIALS)} {
-        continue
-      }
-      incr trials
-      set before [setup_tns]
-      $inst swapMaster [[ord::get_db] findMaster $larger]
-      if {[setup_tns] > $before + 0.1} {
-        dict set changed [$inst getName] "setup sizing, round $round: $master to $larger"
-        incr kept
-      } else {
-        $inst swapMaster [[ord::get_db] findMaster $master]
-      }
-    }
-  }
-  puts "eco: sizing round $round, [llength $ends] endpoints miss setup, $kept cells kept larger, $trials trials so far"
-  return $kept
-}
-# An error in the sizing is reported in capitals and ends it; the sizes that the timer already
-# accepted stay.
-if {[catch {
-  for {set round 1} {$round <= 3} {incr round} {
-    if {[sta::worst_slack -max -scene SS] >= $::env(SETUP_MARGIN)} {
-      break
-    }
-    set kept [size_round $round]
-    incr sized $kept
-    if {$kept == 0} {
-      break
-    }
-  }
-} message]} {
-  puts "eco: SIZING STOPPED WITH AN ERROR, $sized sizes kept: $message"
-}
-report_corners eco_after_sizing
-puts "eco: $sized cells sized up for setup"
 
 # 4. Hold buffers
 read_routed_wires
