@@ -83,9 +83,8 @@ export FILL_CELLS    := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7
                         FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 
 # ECO
-# Setup is repaired by flavour swaps only. Each hold buffer is an RVT BUFx2, about 10 ps at FF.
-export ECO_REPAIR_TNS        := 100
-export ECO_SETUP_ITERATIONS  := 200
+# Setup is repaired by SLVT swaps only (same footprint, same wires). Each hold buffer is an RVT
+# BUFx2, about 10 ps at FF.
 export ECO_HOLD_BUFFER       := BUFx2_ASAP7_75t_R
 export ECO_HOLD_BUFFER_DELAY := 10
 # Nets of cells within this many um of a new buffer are routed again with it.
