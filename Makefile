@@ -252,9 +252,9 @@ $(ECO_DIR)/eco.stamp: $(DETAIL_ROUTE_DB) $(ROUTED_SPEF) FORCE
 	  $(ECO_HOLD_BUFFER) $(ECO_HOLD_BUFFER_DELAY) $(ECO_NEIGHBOUR_REACH) $(GRT_LAYER_ADJUSTMENTS) $(ROUTE_THREADS) $(FILL_CELLS) \
 	  $(ECO_PORT_BUFFER) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_ROUTE_ATTEMPTS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER))
 
-# Detailed routing that stops on a pin without an access point runs again, in the same session and
-# then from the start, up to ECO_ROUTE_ATTEMPTS times, with that pin's net and its neighbours'
-# nets unrouted (flow/eco.sh).
+# Detailed routing that stops on a pin without an access point runs the stage again from the
+# start, up to ECO_ROUTE_ATTEMPTS times, with that pin's net and its neighbours' nets unrouted
+# (flow/eco.sh).
 $(ECO_DB): $(ECO_DIR)/eco.stamp
 	$(call run,eco,$(LATE_ENV) INPUT_DB=$(DETAIL_ROUTE_DB) SPEF=$(ROUTED_SPEF) OUTPUT_DB=$@ REPORT_DIR=$(ECO_DIR) \
 	  bash flow/eco.sh)

@@ -530,37 +530,16 @@ close $fp
 puts "eco: [unroute_near $boxes] nets to route again, with $reroute_pins pins without access from earlier runs"
 
 # Route the changes
-# When the router stops on a pin without an access point, which it names only in the log, that
-# pin's net and its neighbours' nets lose their wires too and the router runs again. The database
-# holds no partial result of a stopped run, since the router writes only at its end.
-proc access_stop_pin {} {
-  set fp [open $::env(ECO_LOG)]
-  set text [read $fp]
-  close $fp
-  set found [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {[llength $found] == 0} {
-    return ""
-  }
-  return [lindex $found end]
-}
-
+# A run of the router that stops on a pin without an access point (DRT-1231) ends the session;
+# flow/eco.sh then starts the stage again with that pin listed. Routing again in the same session
+# after such a stop (run 8) began from a worse state than the stopped run (10,404 violations
+# against 4,984 at 60% of the first pass) and did not converge, so the router is not rerun here.
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_congestion.rpt
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-set stops {}
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1} message]} {
-    break
-  }
-  set pin [access_stop_pin]
-  if {$pin eq "" || [lsearch -exact $stops $pin] >= 0 || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
-    error "eco: detailed routing stopped: $message"
-  }
-  lappend stops $pin
-  puts "eco: routing attempt $attempt stopped on $pin; [unroute_near [list [[instance_of_pin $pin] getBBox]]] nets lose their wires and routing runs again"
-}
+detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
-puts "eco: $violations violations after routing in [llength $stops] stops"
+puts "eco: $violations violations after routing"
 if {$violations > 0} {
   error "eco: $violations routing violations, listed in $::env(REPORT_DIR)/eco_drc.rpt"
 }
