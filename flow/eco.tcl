@@ -533,7 +533,8 @@ puts "eco: [unroute_near $boxes] nets to route again, with $reroute_pins pins wi
 # A run of the router that stops on a pin without an access point (DRT-1231) ends the session;
 # flow/eco.sh then starts the stage again with that pin listed. Routing again in the same session
 # after such a stop (run 8) began from a worse state than the stopped run (10,404 violations
-# against 4,984 at 60% of the first pass) and did not converge, so the router is not rerun here.
+# against 4,984 at 60% of the first pass) and rose to 17,540 violations in its third iteration,
+# so the router is not rerun here.
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_congestion.rpt
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)

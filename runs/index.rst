@@ -96,3 +96,14 @@ standard cells without fill, taps and decap.
      - 91,777
      - 12,822
      - Run 7: balanced clock tree, routing and the first whole sign-off run
+   * - 8
+     - b66b45e (empty build folder); ECO at e9496d6
+     - detailed route (as run 7); ECO routing not converged
+     - -59 (-52.5 in the ECO before its routing)
+     - -0.4
+     - -10.8 ps at FF
+     - 0
+     - 0 router violations before the ECO
+     - 91,777
+     - 12,822
+     - Run 8: the flow from an empty build folder, and the ECO stage

@@ -19,18 +19,24 @@ them, and the M7 supply straps over everything.
 
 The design is **not signed off**. RTL freeze is declared (below). Run 7 took the full-size design
 from the clock tree through detailed routing with no router violation to a GDS, and one whole
-`signoff run` judged that routed database. The scripted ECO stage has not completed (its
-routing stops with DRT-1231), so no sign-off run and no hand-off views come from an ECO database
-yet. Every check ran, and the verdict was SIGNOFF FAIL. The design misses setup and hold
-by 59 and 11 ps, slew on 51 nets and 43 clock pins, and input buffers on six ports. Unread inputs,
-shift-mode recovery and the shift-mode exceptions were faults of the configuration and the
-constraints, and are fixed (the timing, exception and SDC checks were run again on the same
-database after the fix, and the structure check too). The other failures were rows of the open list for checks that now
-pass (placement, grid, routing, IR drop, DRC, LVS and the rest), and those rows are removed. Each
-miss is listed under What is open and in `signoff/pending` with its figure and cause.
+`signoff run` judged that routed database: every check ran, and the verdict was SIGNOFF FAIL.
+The design misses setup and hold by 59 and 11 ps, slew on 51 nets and 43 clock pins, and input
+buffers on six ports. Unread inputs, shift-mode recovery and the shift-mode exceptions were
+faults of the configuration and the constraints, and are fixed (the timing, exception, SDC and
+structure checks were run again on the same database after the fix). Each miss is listed under
+What is open and in `signoff/pending` with its figure and cause.
+
+Run 8 rebuilt the design from an empty build folder with `make signoff` and reproduced run 7
+exactly up to detailed routing. Its ECO stage, rewritten to make every change in the database
+on extracted wires (slew repair, port buffers, SLVT swaps, hold buffers, split clock nets), made
+its changes, but its routing did not converge: the router stops once on a pin without an access
+point (DRT-1231), and its second pass in the same session began from a worse state and rose to
+17,540 violations. So there is still no database after the ECO, and no sign-off run or hand-off
+views come from one. The stage now restarts from the beginning after such a stop instead.
 
 Figures below come from run 7 (the flow of commit 39e4335, and the sign-off run started from
-commit 3193aea) unless a row names another source. Each run is recorded in the run table (runs,
+commit 3193aea), which run 8 reproduced up to detailed routing, unless a row names another
+source. Each run is recorded in the run table (runs,
 Runs).
 
 | target | specification | measured | source |
@@ -71,28 +77,42 @@ changes need a reason from a report, a review or a failing test. The outline tha
 
 ## What is open
 
-- Setup and hold after routing. Before the ECO, setup misses by 59.3 ps at SS on 31 endpoints
-  (the luma estimator's window and the ratio lanes' product and correction stages) and hold by
-  10.8 ps at FF on 12 endpoints. The ECO's flavour swaps reach -16.6 ps on placement estimates,
-  and its 25 hold buffers cover the 12 endpoints, but its routing stopped three times with
-  DRT-1231 on one scan-enable pin (`u_ctrl.vcoef_by_phase[20]`), with the neighbours' nets
-  rerouted and with free sites kept beside each new buffer. A detailed route of the routed
-  database with no change at all stops on the same pin, so the ECO's edits are not the cause;
-  routing that pin's own net (a `scan_en` branch) again is the next step. There is no database after the ECO, so the GDS of run 7 was streamed
-  from the detailed-route database by the flow's own commands, and no hand-off views exist yet.
-- Slew at SS on 51 pins of weak drivers on long routed wires, and six input ports without an
-  input buffer. Both need the placement stages again (buffered ports, and a slew repair after
-  routing).
-- Clock-pin slew at TT: 75.4 ps on 43 registers that an `ICGx1` clocks directly, against
-  sign-off's 60 ps.
+- Setup after routing. Before the ECO, setup misses by 59.3 ps at SS on 31 endpoints (the luma
+  estimator's window and the ratio lanes' product and correction stages). The ECO's SLVT swaps
+  took it to -52.5 ps before its routing, on 16 endpoints whose data cells are all SLVT already;
+  the ECO's routing did not finish, so no routed figure exists after it. A sizing step in the ECO stopped the timer (signal 6) and
+  was taken out. The remaining miss needs the placement stages again (the logic depth of those
+  stages, or repair with more margin before routing).
+- Hold after routing: 12 endpoints missed by up to 10.8 ps at FF before the ECO; the ECO put 46
+  RVT buffers ahead of the 23 data pins that missed hold after its other changes; not yet routed.
+- Slew: 51 pins over the limit at SS before the ECO; the ECO upsized 17 drivers and put a
+  buffer after 20 others (flops, which have no larger scan twin that the flow may use, a tie
+  cell, and cells at their largest size), leaving 5 pins over the limit on its pre-routing
+  measure; not yet routed.
+- Port buffers: the ECO put a `BUFx4` at 70 ports (every input that met logic and every output
+  driven by other than a buffer), against sign-off's six ports without a buffer in run 7; not yet
+  judged by sign-off on the ECO database.
+- Clock-pin slew at TT: the cause in run 7 was seven `BUFx12` leaf buffers whose six to eight
+  registers lie up to 135 um apart (not the clock gates, as first written). The ECO splits each
+  such net and feeds the far half from a copy of the buffer; not yet routed.
+- The ECO's routing: every pass covers the whole die (about 20 minutes for the first iteration on
+  8 threads), stops once with DRT-1231 on `u_ctrl.vcoef_by_phase[20]$_DFF_P_/SE` even with no
+  change made, and routing again in the same session did not converge (14,324, then 8,044, then
+  17,540 violations). The stage now ends on such a stop and `flow/eco.sh` starts it again with the
+  pin's net and its neighbours' nets unrouted from the start; that path has not yet run to the
+  end.
+- No whole `signoff run` on an ECO database, with `--record`, has run, so runs/signoff.csv has no
+  row yet and the record check stays open.
+- `make signoff` ran from an empty build folder through detailed routing (run 8), and reproduced
+  run 7 exactly; its ECO stage began with the previous ECO script and was stopped, and the ECO and
+  the later stages ran again with `make views` from the same folder. An unbroken `make signoff`
+  from an empty folder to the verdict is still to be shown.
 - The clock tree is deep (514 ps mean arrival at SS after the padding), so 5% derating costs about
   40 ps of hold on paths whose clocks part near the root; hold repair placed 10,798 buffers. A
   shallower tree, with the tree builder's own delay buffers removed, is the next change there.
-- Idle power has fallen to 13.0% of full load (2.7% on run 4's placed netlist), near the 15% limit.
+- Idle power was 13.0% of full load in run 7 (2.7% on run 4's placed netlist), near the 15% limit.
 - Standard cells: 91,777 routed against about 50,000 with `H_TAPS` at its smallest allowed value
   (missed; the cause is recorded in run 1).
-- `make signoff` has not run end to end from an empty build folder. Run 7 reused run 4's synthesis
-  and placement, and its whole sign-off run judged the database before the ECO.
 - Two mutants of the current draw survive the bench; they and one of an earlier draw are argued
   equivalent in the specification, Verification.
 - The constraints set no clock-path slew limit, so the clock-slew check of the specification is
