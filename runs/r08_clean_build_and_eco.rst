@@ -99,8 +99,19 @@ those of every cell within 2 um). Every pass of the router covers the whole die:
 The same figures came from a development run on 4 threads. The second pass, in the same session,
 began from twice the violations of the stopped pass at the same point and did not converge, so
 the stage now ends on such a stop and ``flow/eco.sh`` starts it again with the pin listed, which
-unroutes its net and its neighbours' nets from the start (commit 7a65d47). That path has not yet
-run to the end; the run was stopped before the session's end with no database after the ECO.
+unroutes its net and its neighbours' nets from the start (commit 7a65d47). The release build's
+ECO was stopped in its fourth iteration. A development run of the new path on the same routed
+database, on 6 threads with the pin listed from the start (7,721 nets unrouted), passed the point
+of the stop without DRT-1231:
+
+.. code-block:: text
+
+   Completing 60% with 5420 violations.
+   Completing 80% with 7233 violations.
+   Number of violations = 9340.     (iteration 0; 14,324 in the same-session pass)
+
+It was stopped there at the session's end, so whether it converges is not shown, and there is no
+database after the ECO.
 
 What this run decided
 ---------------------

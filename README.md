@@ -32,7 +32,9 @@ on extracted wires (slew repair, port buffers, SLVT swaps, hold buffers, split c
 its changes, but its routing did not converge: the router stops once on a pin without an access
 point (DRT-1231), and its second pass in the same session began from a worse state and rose to
 17,540 violations. So there is still no database after the ECO, and no sign-off run or hand-off
-views come from one. The stage now restarts from the beginning after such a stop instead.
+views come from one. The stage now restarts from the beginning after such a stop instead; a
+trial of that path passed the stop, but was not run to the end. Figures of run 8 come from
+commits b66b45e (to detailed routing) and e9496d6 (the ECO).
 
 Figures below come from run 7 (the flow of commit 39e4335, and the sign-off run started from
 commit 3193aea), which run 8 reproduced up to detailed routing, unless a row names another
@@ -99,8 +101,10 @@ changes need a reason from a report, a review or a failing test. The outline tha
   8 threads), stops once with DRT-1231 on `u_ctrl.vcoef_by_phase[20]$_DFF_P_/SE` even with no
   change made, and routing again in the same session did not converge (14,324, then 8,044, then
   17,540 violations). The stage now ends on such a stop and `flow/eco.sh` starts it again with the
-  pin's net and its neighbours' nets unrouted from the start; that path has not yet run to the
-  end.
+  pin's net and its neighbours' nets unrouted from the start. A development run of that path on
+  6 threads (7,721 nets unrouted) passed the point of the stop and ended its first iteration at
+  9,340 violations, against 14,324 in the same session; it was stopped there at the session's end,
+  so convergence is not shown.
 - No whole `signoff run` on an ECO database, with `--record`, has run, so runs/signoff.csv has no
   row yet and the record check stays open.
 - `make signoff` ran from an empty build folder through detailed routing (run 8), and reproduced
@@ -137,9 +141,9 @@ and the sign-off command `signoff`, which judges every build and is the project'
 | `python3 model/make_cases.py` | rewrites the bench cases in `tests/cases` from the reference model |
 
 `build/` holds every result and can be deleted at any time; each stage reruns only when the
-content of its inputs changes. `make test` took 27 minutes on 4 threads from an empty clone
-(commit 3193aea, with detailed routing running beside it), against the 20-minute aim, mostly the
-mutants, synthesis and the power grid. Run 7's routing stages took about 3.5 hours on 8 threads,
+content of its inputs changes. `.ci/run`, which runs `make test`, passed from an empty clone with an empty
+HOME in 1,304 s (22 minutes, commit c54872e, with an ECO trial running beside it), against the
+20-minute aim, mostly the mutants, synthesis and the power grid. Run 7's routing stages took about 3.5 hours on 8 threads,
 112 minutes of it in detailed routing.
 
 ## Repository
