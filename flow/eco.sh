@@ -4,7 +4,7 @@
 # flow/eco.tcl on the routed database. When detailed routing stops on a pin that has no
 # access point (DRT-1231), the pin is added to $REPORT_DIR/eco_reroute_pins.txt and the stage
 # runs again from the same database, so that eco.tcl also removes the wires of that pin's net and
-# of its neighbours' nets before routing. Any other failure, or more than ECO_ROUTE_ATTEMPTS runs,
+# of its neighbours' nets before routing. The list starts with the pins of flow/eco_known_pins.txt. Any other failure, or more than ECO_ROUTE_ATTEMPTS runs,
 # fails the stage.
 set -u -o pipefail
 
@@ -19,7 +19,8 @@ fi
 grep '^eco_clock_drivers:' "$REPORT_DIR/eco_clock_drivers.log"
 
 pins=$REPORT_DIR/eco_reroute_pins.txt
-: > "$pins"
+# Pins found without an access point in earlier runs start the list (flow/eco_known_pins.txt).
+grep -v '^#' "$FLOW_DIR/eco_known_pins.txt" | sed '/^[[:space:]]*$/d' > "$pins"
 export ECO_REROUTE_PINS=$pins
 attempt=1
 while true; do
