@@ -250,7 +250,7 @@ $(ROUTED_SPEF): $(DETAIL_ROUTE_DB) flow/extract.tcl
 $(ECO_DIR)/eco.stamp: $(DETAIL_ROUTE_DB) $(ROUTED_SPEF) FORCE
 	$(call stamp,$(DETAIL_ROUTE_DB) $(ROUTED_SPEF) flow/eco.sh flow/eco.tcl flow/eco_clock_drivers.tcl flow/eco_known_pins.txt $(CORNER_INPUTS),$(SETUP_MARGIN) $(HOLD_MARGIN) \
 	  $(ECO_HOLD_BUFFER) $(ECO_HOLD_BUFFER_DELAY) $(ECO_NEIGHBOUR_REACH) $(GRT_LAYER_ADJUSTMENTS) $(ROUTE_THREADS) $(FILL_CELLS) \
-	  $(ECO_PORT_BUFFER) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_ROUTE_ATTEMPTS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER))
+	  $(ECO_PORT_BUFFER) $(ECO_ROUTE_ALL) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_ROUTE_ATTEMPTS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER))
 
 # Detailed routing that stops on a pin without an access point runs the stage again from the
 # start, up to ECO_ROUTE_ATTEMPTS times, with that pin's net and its neighbours' nets unrouted

@@ -513,6 +513,26 @@ proc unroute_near {boxes} {
   return [dict size $touched]
 }
 
+# Route every signal net again from its guides
+# Run 9 stopped twice on pins of unchanged flops (DRT-1231) once the router reworked nets that
+# kept their old wires, in its first and third passes. With every wire removed, the router
+# starts as detailed routing did, where that stop never came.
+proc unroute_all {} {
+  global block
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
 set boxes {}
 foreach inst $moving {
   lappend boxes [$inst getBBox]
@@ -527,7 +547,11 @@ while {[gets $fp line] >= 0} {
   }
 }
 close $fp
-puts "eco: [unroute_near $boxes] nets to route again, with $reroute_pins pins without access from earlier runs"
+set unrouted [unroute_near $boxes]
+if {$::env(ECO_ROUTE_ALL)} {
+  set unrouted [expr {$unrouted + [unroute_all]}]
+}
+puts "eco: $unrouted nets to route again, with $reroute_pins pins without access from earlier runs"
 
 # Route the changes
 # A run of the router that stops on a pin without an access point (DRT-1231) ends the session;

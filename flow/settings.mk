@@ -87,8 +87,10 @@ export FILL_CELLS    := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7
 # BUFx2, about 10 ps at FF.
 export ECO_HOLD_BUFFER       := BUFx2_ASAP7_75t_R
 export ECO_HOLD_BUFFER_DELAY := 10
-# Nets of cells within this many um of a new buffer are routed again with it.
+# Nets of cells within this many um of a new buffer are routed again with it. With
+# ECO_ROUTE_ALL, every signal net loses its wires and is routed again from its guides.
 export ECO_NEIGHBOUR_REACH   := 2.0
+export ECO_ROUTE_ALL         := 1
 # Each input port that meets logic, and each output driven by other than a buffer, gets this buffer.
 export ECO_PORT_BUFFER       := BUFx4_ASAP7_75t_R
 # A driver whose routed slew at SS comes within this share of the limit is upsized.
