@@ -9,8 +9,8 @@
 # Every change is made in the database itself (swapMaster, new instances and nets), which the
 # timer follows, so the extracted wires of every unchanged net stay in use; the resizer is not
 # used, since it stops on a session that holds extracted wires (EST-0104). Only the changed and
-# new cells move, and only their nets, their neighbours' nets and the nets of pins named in
-# ECO_REROUTE_PINS are routed again.
+# new cells move. Their nets, their neighbours' nets and the nets of pins named in
+# ECO_REROUTE_PINS are routed again, and every signal net with ECO_ROUTE_ALL.
 
 set_thread_count $::env(ROUTE_THREADS)
 read_db $::env(INPUT_DB)
@@ -109,6 +109,23 @@ proc buffer_after {net_name master name} {
       $iterm connect $buffered
     }
   }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      $bterm disconnect
+      $bterm connect $buffered
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  return $buffer
+}
+
+# A new buffer between an output port and its net, whose other loads stay on the net
+proc buffer_port {net_name master name} {
+  global block
+  set net [$block findNet $net_name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set buffered [odb::dbNet_create $block ${name}_net]
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "OUTPUT"} {
       $bterm disconnect
@@ -227,7 +244,14 @@ foreach bterm [$block getBTerms] {
   incr ports
   lassign [$bterm getFirstPinLocation] found x y
   set buffer eco_port_$ports
-  place_at [buffer_after [$net getName] $::env(ECO_PORT_BUFFER) $buffer] $x $y
+  # An input's buffer takes every load of the port. An output's buffer drives the port alone,
+  # since the register behind it can also feed logic and the next scan cell far from the port
+  # (in run 9, scan_out[2] took x_part_q[61]'s logic loads through its buffer: -297 ps).
+  if {$direction eq "input"} {
+    place_at [buffer_after [$net getName] $::env(ECO_PORT_BUFFER) $buffer] $x $y
+  } else {
+    place_at [buffer_port [$net getName] $::env(ECO_PORT_BUFFER) $buffer] $x $y
+  }
   dict set changed $buffer "port buffer for $direction $name"
 }
 puts "eco: $ports port buffers"
