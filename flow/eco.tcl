@@ -97,12 +97,30 @@ proc upsize {inst_name reason} {
   return 1
 }
 
+# A new net for a buffer's output
+# Where the buffer will drive an output port, the port's net keeps its name and the driver's side
+# is renamed, since the netlist names a port's net after the port. Without that, run 9 wrote
+# 63 outputs with two drivers and a loop through their buffers.
+proc buffered_net {net name} {
+  global block
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set port_net [$net getName]
+      if {![$net rename ${name}_driver]} {
+        error "eco: the net $port_net could not be renamed"
+      }
+      return [odb::dbNet_create $block $port_net]
+    }
+  }
+  return [odb::dbNet_create $block ${name}_net]
+}
+
 # A new buffer between a net's driver and all of its loads (an output port moves with the loads)
 proc buffer_after {net_name master name} {
   global block
   set net [$block findNet $net_name]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set buffered [odb::dbNet_create $block ${name}_net]
+  set buffered [buffered_net $net $name]
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
       $iterm disconnect
@@ -125,7 +143,7 @@ proc buffer_port {net_name master name} {
   global block
   set net [$block findNet $net_name]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set buffered [odb::dbNet_create $block ${name}_net]
+  set buffered [buffered_net $net $name]
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "OUTPUT"} {
       $bterm disconnect
