@@ -1,5 +1,6 @@
 # Rainstorm-BSC ECO on the routed block
 # One round of changes on the detailed-route database, judged on its extracted wires:
+#   0. a tie cell that holds several macros gets a copy beside each further macro;
 #   1. drivers of nets whose slew at SS comes within ECO_SLEW_MARGIN of the limit get a larger
 #      cell, or a buffer where no larger cell may be used;
 #   2. each input that meets logic, and each output that no buffer drives, gets ECO_PORT_BUFFER;
@@ -190,6 +191,73 @@ proc worst_sink_slew {driver_inst} {
   return $worst
 }
 
+# 0. Tie cells beside the macros they hold
+# A tie cell that holds pins of several macros keeps the nearest one, and each other macro gets a
+# copy of the cell beside its pins. In run 9 one TIELOx1 held the unused write data of six SRAMs
+# (192 pins across the die), and buffering its net gave 2.4 ns of slew at SS after routing.
+set ties 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach output [$inst getITerms] {
+    set net [$output getNet]
+    if {$net eq "NULL" || $net eq "" || [[$output getMTerm] getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set groups {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] isBlock]} {
+        dict lappend groups [[$iterm getInst] getName] $iterm
+      }
+    }
+    if {[dict size $groups] < 2} {
+      continue
+    }
+    set origin [$inst getBBox]
+    set nearest ""
+    set nearest_distance 0
+    dict for {macro iterms} $groups {
+      set box [[lindex $iterms 0] getBBox]
+      set distance [expr {abs([$box xMin] - [$origin xMin]) + abs([$box yMin] - [$origin yMin])}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $macro
+        set nearest_distance $distance
+      }
+    }
+    dict for {macro iterms} $groups {
+      if {$macro eq $nearest} {
+        continue
+      }
+      incr ties
+      set name eco_tie_$ties
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      set held [odb::dbNet_create $block ${name}_net]
+      set low 0
+      set high 0
+      set first 1
+      foreach iterm $iterms {
+        set box [$iterm getBBox]
+        if {$first || [$box yMin] < $low} {
+          set low [$box yMin]
+        }
+        if {$first || [$box yMax] > $high} {
+          set high [$box yMax]
+        }
+        set first 0
+        $iterm disconnect
+        $iterm connect $held
+      }
+      [$copy findITerm [[$output getMTerm] getName]] connect $held
+      # Put the copy just outside the macro's pin edge, level with the middle of its pins.
+      set macro_box [[$block findInst $macro] getBBox]
+      place_at $copy [expr {[$macro_box xMin] - [ord::microns_to_dbu 2.0]}] [expr {($low + $high) / 2}]
+      dict set changed $name "tie copy of [$inst getName] for [llength $iterms] pins of $macro"
+    }
+  }
+}
+puts "eco: $ties tie cells added beside macros"
+
 # 1. Slow data nets
 # Each pin over the limit less the margin names its net's driver; a driver without a larger
 # cell that the flow may use gets a buffer after it instead.
@@ -212,6 +280,11 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     set net [get_nets -quiet -of_objects $pin]
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    # A tie cell's net holds a constant, and a split one keeps an old wire that no longer fits it.
+    if {[llength $driver] == 1
+        && [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      continue
+    }
     if {[llength $driver] == 1 && [lsearch -exact $buffered_drivers \
           [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]] < 0} {
       dict set drivers [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName] \
