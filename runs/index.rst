@@ -107,3 +107,25 @@ standard cells without fill, taps and decap.
      - 91,777
      - 12,822
      - Run 8: the flow from an empty build folder, and the ECO stage
+   * - 9
+     - 15dbf9e (ECO on run 8's routed database)
+     - ECO routed, views, whole sign-off
+     - -297 (ECO fault; -51 once repaired in run 10)
+     - -2.6
+     - -3.6 ps at FF
+     - 0
+     - DRC passed; structure and equivalence failed on 63 outputs
+     - 91,920
+     - 12,838
+     - Run 9: the ECO routed, and the first sign-off run after it
+   * - 10
+     - 606854c (ECO on run 8's routed database)
+     - ECO routed, views, whole sign-off with record
+     - -51.2
+     - -0.2
+     - -3.4 ps at FF
+     - 0
+     - 0 router violations; DRC and LVS passed
+     - 91,924
+     - 12,838
+     - Run 10: the repaired ECO, the views and a recorded sign-off run

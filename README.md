@@ -8,61 +8,60 @@ back in at every output site. Six cameras share the block one frame at a time, e
 context selected by the tag on the frame's first beat. The block is one flat level on ASAP7 with
 the stack cut to M1 to M7, clocked at 1.0 GHz, with nine 256x128 SRAMs.
 
-![Routed layout, run 7](doc/routed.png)
+![Routed layout, run 10](doc/routed.png)
 
-The picture (`scripts/layout_picture.py`, which `make picture` runs on the final DEF) shows run 7
-after detailed routing, before the ECO: the nine macros in one row along the south edge in
-data-flow order (raw 0 to 3, luma 0 to 2, ratio 0 and 1, west to east), the logic band above
-them, and the M7 supply straps over everything.
+The picture (`scripts/layout_picture.py`, which `make picture` runs on the final DEF) shows run 10
+after the ECO: the nine macros in one row along the south edge in data-flow order (raw 0 to 3,
+luma 0 to 2, ratio 0 and 1, west to east), the logic band above them, and the M7 supply straps
+over everything.
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared (below). Run 7 took the full-size design
-from the clock tree through detailed routing with no router violation to a GDS, and one whole
-`signoff run` judged that routed database: every check ran, and the verdict was SIGNOFF FAIL.
-The design misses setup and hold by 59 and 11 ps, slew on 51 nets and 43 clock pins, and input
-buffers on six ports. Unread inputs, shift-mode recovery and the shift-mode exceptions were
-faults of the configuration and the constraints, and are fixed (the timing, exception, SDC and
-structure checks were run again on the same database after the fix). Each miss is listed under
-What is open and in `signoff/pending` with its figure and cause.
+The design is **not signed off**. RTL freeze is declared (below). Run 10 took the full-size
+design through the ECO stage on the routed database, to the final database, GDS and hand-off
+views, and one whole `signoff run --record` judged it: every check ran, and the verdict was
+SIGNOFF FAIL with 25 checks passed, slack, clocks and electrical open (each failing item on the
+pending list), and record failed. Record failed only because its pending row was stale once that
+run had written `runs/signoff.csv`; the row is now removed, which the next whole run will judge.
+The design misses setup by 51.2 ps on 14 endpoints and hold by 3.4 ps
+on 3, slew on one port buffer's input, clock-pin slew at TT on 9 pins, and the project's clock-skew
+limit (94.8 ps at SS against 80). Each miss is listed under What is open and in `signoff/pending`
+with its figure and cause. Equivalence with the RTL, LVS, DRC, routing, IR drop and gate-level
+simulation pass on the final database.
 
-Run 8 rebuilt the design from an empty build folder with `make signoff` and reproduced run 7
-exactly up to detailed routing. Its ECO stage, rewritten to make every change in the database
-on extracted wires (slew repair, port buffers, SLVT swaps, hold buffers, split clock nets), made
-its changes, but its routing did not converge: the router stops once on a pin without an access
-point (DRT-1231), and its second pass in the same session began from a worse state and rose to
-17,540 violations. So there is still no database after the ECO, and no sign-off run or hand-off
-views come from one. The stage now restarts from the beginning after such a stop instead; a
-trial of that path passed the stop, but was not run to the end. Figures of run 8 come from
-commits b66b45e (to detailed routing) and e9496d6 (the ECO).
+The ECO's routing now converges: it removes the wires of every signal net and routes them again
+from their guides (63 minutes on 8 threads), because routing around the kept wires stopped on
+pins of untouched flops (DRT-1231) in run 9. Run 9's sign-off run found three faults of the ECO
+itself (output port buffers that took their register's other loads, the port's net name left on
+the register's side, and one tie cell for six SRAMs), which run 10 repairs.
 
-Figures below come from run 7 (the flow of commit 39e4335, and the sign-off run started from
-commit 3193aea), which run 8 reproduced up to detailed routing, unless a row names another
-source. Each run is recorded in the run table (runs,
-Runs).
+Figures below come from run 10 (the ECO, the views and the sign-off run from commit 606854c, on
+run 8's routed database, which reproduced run 7 up to detailed routing), unless a row names
+another source. Each run is recorded in the run table (runs, Runs).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| bit-exact against the model | every output pixel | 12 of 12 bench runs pass on RTL, and on the final netlist from random and all-ones starts | `signoff` bench and gatesim, run 7 |
+| bit-exact against the model | every output pixel | the bench's 16 items pass on RTL, and gate-level simulation's 24 on the final netlist | `signoff` bench and gatesim, run 10 |
 | throughput | 2 input pixels per cycle on 2,048-pixel lines | 2.000 | bench run `workload` |
-| raw-to-ratio latency, worst pair | 18 cycles at most | 17 | `make check-latency` |
-| `clk_pix` setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | -59.3 ps on 31 of 26,481 endpoints, routed, before the ECO (missed) | `signoff` slack, run 7 |
-| hold at FF | slack >= 0 | -10.8 ps on 12 endpoints, routed, before the ECO (missed) | `signoff` slack, run 7 |
-| `clk_cfg` 250 MHz, scan shift 100 MHz | slack >= 0 | setup met at every corner; shift-mode recovery on the reset ports failed by 2.48 ns, a constraint fault, and passes since the fix (`--only slack,exceptions,constrained,sdc`) | `signoff` slack, run 7 |
-| skew within `clk_pix`, SRAM clock pins included | 80 ps at most | 67.3 ps at SS, 48.7 at TT, 39.8 at FF | `make check-clock-skew`, run 7 routed |
-| port registers near the mean clock arrival | sign-off's window | met | `signoff` clocks, run 7 |
-| clock-pin slew at TT | sign-off's 60 ps | 75.4 ps on 43 of 12,557 clock pins (missed) | `signoff` clocks, run 7 |
-| SLVT cells | 25% at most | 13.8% of 91,777 routed cells | `make check-slvt-share` on the final netlist, run 7 |
+| raw-to-ratio latency, worst pair | 18 cycles at most | 17 | `make check-latency`, run 10 |
+| `clk_pix` setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | -51.2 ps on 14 of 26,481 endpoints (missed) | `signoff` slack, run 10 |
+| hold at FF | slack >= 0 | -3.4 ps on 3 endpoints (missed) | `signoff` slack, run 10 |
+| `clk_cfg` 250 MHz, scan shift 100 MHz | slack >= 0 | setup met at every corner; shift-mode hold misses on the same 3 endpoints | `signoff` slack, run 10 |
+| skew within `clk_pix`, SRAM clock pins included | 80 ps at most | 94.8 ps at SS, 61.8 at TT, 47.1 at FF (missed; 67.3 at SS before the ECO, run 7) | `make check-clock-skew`, run 10 |
+| port registers near the mean clock arrival | sign-off's window | met | `signoff` clocks, run 10 |
+| clock-pin slew at TT | sign-off's 60 ps | 79.4 ps on 9 of 12,557 clock pins (missed) | `signoff` clocks, run 10 |
+| data slew | sign-off's 0.32 ns | 0.545 ns at SS on one pin, the input of `scan_out[2]`'s port buffer (missed) | `signoff` electrical, run 10 |
+| SLVT cells | 25% at most | 13.8% of 91,924 cells | `make check-slvt-share` on the final netlist, run 10 |
 | flops behind clock gates | 90% at least | 98.9% of 12,557 synthesized flops | `make check-gated-flops` |
-| idle power against full load | 15% at most | 13.0% (3.916 of 30.136 mW standard-cell power, typical corner, routed netlist and extracted wires) | `make check-idle-power`, run 7 |
-| layers | M1 to M7 only, grid at most 30% of M7 tracks | stack and grid on M1 to M7; the grid takes 4.87% of M7 tracks | `make check-ir-table`, run 7 |
-| static IR drop, 3 mW per SRAM | 3% per rail | VDD 2.70%, VSS 2.16% (own check); 2.71% and 2.17% in sign-off | `make check-ir-table` and `signoff` ir, run 7 |
-| outline | 1.6:1 at 48% starting utilization | core 281.016 x 176.040 um (1.596:1), 48.00% at floorplan with 912 um2 of scan swap counted | floorplan, run 4 |
-| standard cells | about 50,000 | 75,413 synthesized, 91,777 routed at `H_TAPS` 3 (missed) | run 7 |
-| routing and layout | no router violation, DRC and LVS clean | 0 router violations in 112 minutes; LVS traced clean; DRC passes with 0 violations in 111 of the die's 551 windows (35,778 markers of 15 rules that stock blocks break too are not judged) | `signoff` routing, lvs, drc, run 7 |
-| mutants | 85% of 30 and 70% of 20 | 28 of 30 (93.3%) and 20 of 20 | `signoff` mutants, run 7 |
-| coverage | 90% of lines and branches | 99.71% of lines and 99.72% of branches | `signoff` coverage, run 7 |
-| scan | eight chains, full scan | 8 chains of 12,512 flops shift their pattern in exactly their length on the routed netlist | `make check-scan-shift`, run 7 |
+| idle power against full load | 15% at most | 13.3% (4.040 of 30.309 mW standard-cell power, typical corner, final netlist with wires estimated from placement) | `make check-idle-power`, run 10 |
+| layers | M1 to M7 only, grid at most 30% of M7 tracks | stack and grid on M1 to M7; the grid takes 4.87% of M7 tracks | `make check-grid-share`, run 10 |
+| static IR drop, 3 mW per SRAM | 3% per rail | VDD 2.70%, VSS 2.16% (own check); 2.71% and 2.17% in sign-off | `make check-ir-table` and `signoff` ir, run 10 |
+| outline | 1.6:1 at 48% starting utilization | core 281.016 x 176.040 um (1.596:1), 48.00% at floorplan with 912 um2 of scan swap counted | `make check-utilization`, run 10 |
+| standard cells | about 50,000 | 75,413 synthesized, 91,924 in the final database at `H_TAPS` 3 (missed) | run 10 |
+| routing and layout | no router violation, DRC and LVS clean | 0 router violations after the ECO; LVS clean; DRC passes with 0 violations in 111 of the die's 551 windows (35,759 markers of 16 rules that stock blocks break too are not judged) | `signoff` routing, lvs, drc, run 10 |
+| mutants | 85% of 30 and 70% of 20 | 28 of 30 (93.3%) and 20 of 20 | `signoff` mutants, run 10 |
+| coverage | 90% of lines and branches | 99.71% of lines and 99.72% of branches | `signoff` coverage, run 10 |
+| scan | eight chains, full scan | 8 chains of 12,512 flops shift their pattern in exactly their length on the final netlist | `make check-scan-shift`, run 10 |
 
 ## RTL freeze
 
@@ -75,48 +74,36 @@ changes need a reason from a report, a review or a failing test. The outline tha
 | macro area | 12,640.3 um2 (nine 16.72 x 84.00 um SRAMs) |
 | core at 48% utilization and 1.6:1 | 281.016 x 176.040 um (49,470.1 um2, 1.596:1, 48.00%) |
 | die, with a 2.16 um margin | 285.336 x 180.360 um |
-| die_area_um2 as signoff reports it | 51,463.2 um2 (run 7) |
+| die_area_um2 as signoff reports it | 51,463.2 um2 (runs 7 and 10) |
 
 ## What is open
 
-- Setup after routing. Before the ECO, setup misses by 59.3 ps at SS on 31 endpoints (the luma
-  estimator's window and the ratio lanes' product and correction stages). The ECO's SLVT swaps
-  took it to -52.5 ps before its routing, on 16 endpoints whose data cells are all SLVT already;
-  the ECO's routing did not finish, so no routed figure exists after it. A sizing step in the ECO stopped the timer (signal 6) and
-  was taken out. The remaining miss needs the placement stages again (the logic depth of those
-  stages, or repair with more margin before routing).
-- Hold after routing: 12 endpoints missed by up to 10.8 ps at FF before the ECO; the ECO put 46
-  RVT buffers ahead of the 23 data pins that missed hold after its other changes; not yet routed.
-- Slew: 51 pins over the limit at SS before the ECO; the ECO upsized 17 drivers and put a
-  buffer after 20 others (flops, which have no larger scan twin that the flow may use, a tie
-  cell, and cells at their largest size), leaving 5 pins over the limit on its pre-routing
-  measure; not yet routed.
-- Port buffers: the ECO put a `BUFx4` at 70 ports (every input that met logic and every output
-  driven by other than a buffer), against sign-off's six ports without a buffer in run 7; not yet
-  judged by sign-off on the ECO database.
-- Clock-pin slew at TT: the cause in run 7 was seven `BUFx12` leaf buffers whose six to eight
-  registers lie up to 135 um apart (not the clock gates, as first written). The ECO splits each
-  such net and feeds the far half from a copy of the buffer; not yet routed.
-- The ECO's routing: every pass covers the whole die (about 20 minutes for the first iteration on
-  8 threads), stops once with DRT-1231 on `u_ctrl.vcoef_by_phase[20]$_DFF_P_/SE` even with no
-  change made, and routing again in the same session did not converge (14,324, then 8,044, then
-  17,540 violations). The stage now ends on such a stop and `flow/eco.sh` starts it again with the
-  pin's net and its neighbours' nets unrouted from the start. A development run of that path on
-  6 threads (7,721 nets unrouted) passed the point of the stop and ended its first iteration at
-  9,340 violations, against 14,324 in the same session; it was stopped there at the session's end,
-  so convergence is not shown.
-- No whole `signoff run` on an ECO database, with `--record`, has run, so runs/signoff.csv has no
-  row yet and the record check stays open.
-- `make signoff` ran from an empty build folder through detailed routing (run 8), and reproduced
-  run 7 exactly; its ECO stage began with the previous ECO script and was stopped, and the ECO and
-  the later stages ran again with `make views` from the same folder. An unbroken `make signoff`
-  from an empty folder to the verdict is still to be shown.
-- The clock tree is deep (514 ps mean arrival at SS after the padding), so 5% derating costs about
-  40 ps of hold on paths whose clocks part near the root; hold repair placed 10,798 buffers. A
-  shallower tree, with the tree builder's own delay buffers removed, is the next change there.
-- Idle power was 13.0% of full load in run 7 (2.7% on run 4's placed netlist), near the 15% limit.
-- Standard cells: 91,777 routed against about 50,000 with `H_TAPS` at its smallest allowed value
-  (missed; the cause is recorded in run 1).
+- Setup: -51.2 ps at SS on 14 endpoints after the ECO (the luma estimator's seven-operand sums
+  into `luma_live`, and the ratio lanes' correction stage from `error_3`). Their data cells are
+  all SLVT after the ECO's 78 swaps, so the logic depth must come down. The branch `retime` holds
+  RTL changes for these stages (the luma estimator's center terms summed one stage earlier, the
+  horizontal scaler's tap sum reordered, the ratio lanes' seed table decoded as logic), which took
+  the worst slack after detailed placement from -35.3 to -3.7 ps on 4 threads with the bench,
+  coverage, mutants, model tests and latency check passing. They have not been taken through the
+  clock tree, routing or sign-off, so they are not merged.
+- Hold: -3.4 ps at FF on 3 endpoints after the ECO. The ECO places its hold buffers on the wires
+  before it routes every net again, and the new wires move endpoints by a few ps.
+- Data slew: the input of `scan_out[2]`'s port buffer reads 0.545 ns at SS. The buffer stands at
+  the port, and its register `u_ctrl.x_part_q[61]` is across the die.
+- Clock-pin slew at TT: 9 pins over 60 ps (worst 79.4 ps) behind three leaf buffers, two of them
+  among the seven whose nets the ECO split once.
+- Clock skew: 94.8 ps at SS against 80 after the ECO (67.3 before it, run 7). The ECO split seven
+  clock nets and routed every clock net again; which of the two moved the arrivals has not been
+  measured.
+- An unbroken `make signoff` from an empty build folder to the verdict is still to be shown. Run 8
+  ran it through detailed routing and reproduced run 7 exactly, and run 10 ran the ECO, the views,
+  the sign-off command and the project's checks from the same kind of folder, in separate steps.
+- The clock tree is deep (about 500 ps mean arrival at SS), so 5% derating costs about 40 ps of
+  hold on paths whose clocks part near the root; hold repair placed 10,798 buffers. A shallower
+  tree, with the tree builder's own delay buffers removed, is the next change there.
+- Idle power is 13.3% of full load, near the 15% limit.
+- Standard cells: 91,924 in the final database against about 50,000 with `H_TAPS` at its
+  smallest allowed value (missed; the cause is recorded in run 1).
 - Two mutants of the current draw survive the bench; they and one of an earlier draw are argued
   equivalent in the specification, Verification.
 - The constraints set no clock-path slew limit, so the clock-slew check of the specification is
@@ -144,7 +131,7 @@ and the sign-off command `signoff`, which judges every build and is the project'
 content of its inputs changes. `.ci/run`, which runs `make test`, passed from an empty clone with an empty
 HOME in 1,304 s (22 minutes, commit c54872e, with an ECO trial running beside it), against the
 20-minute aim, mostly the mutants, synthesis and the power grid. Run 7's routing stages took about 3.5 hours on 8 threads,
-112 minutes of it in detailed routing.
+112 minutes of it in detailed routing, and run 10's ECO stage 85 minutes.
 
 ## Repository
 
