@@ -52,7 +52,10 @@ gate-level simulation, crossings, placement, macros, grid, power, corners, paras
 constraints, exceptions, mutants, coverage and the bench passed. So run 9's loops, two-driver
 nets and 241 differing registers against the RTL all came from the ECO's port faults, and the tie
 net's slew is gone. The record check failed only on its stale pending row, since this run wrote
-``runs/signoff.csv``; the row is removed, and the next whole run will judge that.
+``runs/signoff.csv``. With the row removed, a second whole run on the same database (from commit
+41a4f3b, 1,953 s at ``-j 14``) ended ``SIGNOFF OPEN rainstorm_bsc (not signed off): 25 passed;
+open: slack, clocks, electrical``, with the same failing items and a ``runs/signoff.csv``
+identical to the first.
 
 The setup misses are the luma estimator's two ``luma_live`` bits (-51.2 and -45.8 ps) and the
 ratio lanes' correction stage (-20.5 ps and less). The hold misses are three scan and data pins
@@ -88,5 +91,5 @@ the arrivals was not measured in this run.
 The final database holds 91,924 standard cells (12,838 um2), 147 more than before the ECO. The
 doc's power hand-off table is regenerated from this run.
 
-Not done in this run: an unbroken ``make signoff`` from an empty build folder, a second whole
-sign-off run to judge the record check without its stale row, and any repair of the misses above.
+Not done in this run: an unbroken ``make signoff`` from an empty build folder, and any repair of
+the misses above.

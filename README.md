@@ -21,9 +21,10 @@ The design is **not signed off**. RTL freeze is declared (below). Run 10 took th
 design through the ECO stage on the routed database, to the final database, GDS and hand-off
 views, and one whole `signoff run --record` judged it: every check ran, and the verdict was
 SIGNOFF FAIL with 25 checks passed, slack, clocks and electrical open (each failing item on the
-pending list), and record failed. Record failed only because its pending row was stale once that
-run had written `runs/signoff.csv`; the row is now removed, which the next whole run will judge.
-The design misses setup by 51.2 ps on 14 endpoints and hold by 3.4 ps
+pending list), and record failed only because its pending row was stale once that run had
+written `runs/signoff.csv`. With the row removed, a second whole run on the same database from
+commit 41a4f3b ended SIGNOFF OPEN: 25 passed, and slack, clocks and electrical open on listed
+items, with the same figures and the same recorded row. The design misses setup by 51.2 ps on 14 endpoints and hold by 3.4 ps
 on 3, slew on one port buffer's input, clock-pin slew at TT on 9 pins, and the project's clock-skew
 limit (94.8 ps at SS against 80). Each miss is listed under What is open and in `signoff/pending`
 with its figure and cause. Equivalence with the RTL, LVS, DRC, routing, IR drop and gate-level
