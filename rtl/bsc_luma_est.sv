@@ -93,14 +93,12 @@ module bsc_luma_est
       center_go <= !rst_n ? 1'b0 : (e1_valid && !e1_first) || after_last;
 
   // Vertical sums of the newest beat
+  // Each sum is a single expression, so that synthesis builds one carry-save tree for it
+  // rather than a separate adder for the outer pair ahead of the tree.
   function automatic logic [VSUM_W-1:0] vertical_sum(input logic [5*PIX_W-1:0] column);
-    logic [VSUM_W-1:0] outer;
-    logic [VSUM_W-1:0] inner;
-    logic [VSUM_W-1:0] middle;
-    outer = VSUM_W'(column[0 +: PIX_W]) + VSUM_W'(column[4*PIX_W +: PIX_W]);
-    inner = VSUM_W'(column[PIX_W +: PIX_W]) + VSUM_W'(column[3*PIX_W +: PIX_W]);
-    middle = VSUM_W'(column[2*PIX_W +: PIX_W]);
-    vertical_sum = outer + (inner << 2) + (middle << 2) + (middle << 1);
+    vertical_sum = VSUM_W'(column[0 +: PIX_W]) + (VSUM_W'(column[PIX_W +: PIX_W]) << 2)
+                 + (VSUM_W'(column[2*PIX_W +: PIX_W]) << 2) + (VSUM_W'(column[2*PIX_W +: PIX_W]) << 1)
+                 + (VSUM_W'(column[3*PIX_W +: PIX_W]) << 2) + VSUM_W'(column[4*PIX_W +: PIX_W]);
   endfunction
 
   logic [5*PIX_W-1:0]  column_even;
@@ -146,33 +144,43 @@ module bsc_luma_est
   logic              held_first;
   logic              held_last;
   logic              center_last;
+  logic [VSUM_W-1:0] left_odd;
   logic [VSUM_W-1:0] outer_left_even;
-  logic [VSUM_W-1:0] outer_left_odd;
   logic [VSUM_W-1:0] outer_right_even;
   logic [VSUM_W-1:0] outer_right_odd;
 
   assign held_first = held_info[FIELD_W+1];
   assign held_last = held_info[FIELD_W];
   assign center_last = center_info[FIELD_W];
+  assign left_odd = held_first ? right_odd : center_odd;
 
   always_ff @(posedge clk)
     if (shift) begin
       outer_left_even <= held_first ? vsum_new_even : center_even;
-      outer_left_odd <= held_first ? right_odd : center_odd;
       outer_right_even <= held_last ? right_even : vsum_new_even;
       outer_right_odd <= held_last ? center_odd : vsum_new_odd;
+    end
+
+  // Weight the center while shifting
+  // The center columns, the left odd column and the rounding constant are summed in the shift
+  // step, so that the Lambda stage adds three operands instead of seven.
+  logic [HSUM_W-1:0] inner_even;
+  logic [HSUM_W-1:0] inner_odd;
+
+  always_ff @(posedge clk)
+    if (shift) begin
+      inner_even <= (HSUM_W'(right_even) << 2) + (HSUM_W'(right_even) << 1) + (HSUM_W'(right_odd) << 2)
+                  + (HSUM_W'(left_odd) << 2) + HSUM_W'(8);
+      inner_odd <= (HSUM_W'(right_even) << 2) + (HSUM_W'(right_odd) << 2) + (HSUM_W'(right_odd) << 1)
+                 + HSUM_W'(left_odd) + HSUM_W'(8);
     end
 
   // Horizontal sums with rounding
   logic [HSUM_W-1:0] hsum_even;
   logic [HSUM_W-1:0] hsum_odd;
 
-  assign hsum_even = HSUM_W'(outer_left_even) + (HSUM_W'(outer_left_odd) << 2) + (HSUM_W'(center_even) << 2)
-                   + (HSUM_W'(center_even) << 1) + (HSUM_W'(center_odd) << 2) + HSUM_W'(outer_right_even)
-                   + HSUM_W'(8);
-  assign hsum_odd = HSUM_W'(outer_left_odd) + (HSUM_W'(center_even) << 2) + (HSUM_W'(center_odd) << 2)
-                  + (HSUM_W'(center_odd) << 1) + (HSUM_W'(outer_right_even) << 2) + HSUM_W'(outer_right_odd)
-                  + HSUM_W'(8);
+  assign hsum_even = HSUM_W'(outer_left_even) + HSUM_W'(outer_right_even) + inner_even;
+  assign hsum_odd = (HSUM_W'(outer_right_even) << 2) + HSUM_W'(outer_right_odd) + inner_odd;
 
   // Luma stream at Lambda
   always_ff @(posedge clk)
