@@ -456,10 +456,15 @@ module bsc_hscale
       end
 
     // Sum the taps with rounding
+    // The signed halves go first and the rounding constant last, so that synthesis builds the
+    // sum as one carry-save tree. Starting from the constant split off an adder ahead of it.
     always_comb begin
-      sum = 30'sd128;
+      sum = '0;
       for (int t = 0; t < H_TAPS; t++)
-        sum = sum + 30'($signed({1'b0, product_low[t]})) + (30'(product_high[t]) <<< 5);
+        sum = sum + (30'(product_high[t]) <<< 5);
+      for (int t = 0; t < H_TAPS; t++)
+        sum = sum + 30'($signed({1'b0, product_low[t]}));
+      sum = sum + 30'sd128;
     end
 
     always_ff @(posedge clk)
