@@ -57,60 +57,71 @@ module bsc_ratio_lane (
 
   // Look up the seed
   logic [5:0]  index;
-  logic [8:0]  fraction_2;
+  logic [7:0]  fraction_2;
   logic [3:0]  lead_2;
   logic [15:0] seed_2;
-  logic [25:0] error_partial_2;
+  logic [17:0] error_partial_2;
   logic [11:0] pix_2;
   logic [15:0] seed_1;
   logic [16:0] seed_product_1;
 
-  assign index          = mantissa_1[14:9];
-  assign seed_1         = SEEDS[16*index +: 16];
-  assign seed_product_1 = SEED_PRODUCTS[17*index +: 17];
+  assign index = mantissa_1[14:9];
+
+  // Decode the tables as an AND-OR of the index
+  // An indexed select of a constant table becomes a ROM, and synthesis then moves the
+  // mantissa register past it into the normalising stage. That stage starts at the luma
+  // registers of other units, so the table is kept here.
+  always_comb begin
+    seed_1         = '0;
+    seed_product_1 = '0;
+    for (int i = 0; i < 64; i++) begin
+      seed_1         = seed_1 | ({16{index == 6'(i)}} & SEEDS[16*i +: 16]);
+      seed_product_1 = seed_product_1 | ({17{index == 6'(i)}} & SEED_PRODUCTS[17*i +: 17]);
+    end
+  end
 
   always_ff @(posedge clk)
     if (load[2]) begin
-      fraction_2     <= mantissa_1[8:0];
-      lead_2         <= lead_1;
+      fraction_2      <= mantissa_1[7:0];
+      lead_2          <= lead_1;
       seed_2          <= seed_1;
-      error_partial_2 <= {seed_product_1, 9'd0} + {mantissa_1[8:6], 6'd0} * seed_1;
-      pix_2          <= pix_1;
+      error_partial_2 <= {seed_product_1, 1'b0} + (mantissa_1[8] ? 18'(seed_1) : 18'd0);
+      pix_2           <= pix_1;
     end
 
   // Form the error product D = (M * X0) >> 15
-  // D stays within 2^16 - 508 .. 2^16 + 506 for every mantissa, so only its low 11 bits
-  // (product bits 25:15) are formed, from the table part and a 9 x 16 multiply.
+  // D stays within 2^16 - 508 .. 2^16 + 506 for every mantissa, so only its low 10 bits
+  // (product bits 24:15) are formed, from the table part and a 9 x 16 multiply.
   logic [25:0] error_product;
 
-  // The table stage has room for the three top rows of the 9 x 16 multiply, so it forms them
-  // and this stage adds the other six.
-  assign error_product = error_partial_2 + fraction_2[5:0] * seed_2;
+  // The table stage adds the top row of the 9 x 16 multiply, and this stage the other eight.
+  assign error_product = {error_partial_2, 8'd0} + fraction_2 * seed_2;
 
-  logic [10:0] error_3;
+  logic [9:0]  error_3;
   logic [3:0]  lead_3;
   logic [15:0] seed_3;
   logic [11:0] pix_3;
 
   always_ff @(posedge clk)
     if (load[3]) begin
-      error_3 <= error_product[25:15];
+      error_3 <= error_product[24:15];
       lead_3  <= lead_2;
       seed_3  <= seed_2;
       pix_3   <= pix_2;
     end
 
   // Split the correction product X0 * (2^16 - D)
-  // 2^16 - D is the signed 11-bit two's complement of error_3. It is taken as the
-  // complement plus one, and the +1 enters the low half as one more X0 row. The low half's
-  // bits 5:0 never reach bit 16 of the sum, so they are dropped.
-  logic [10:0]        error_inverse;
-  logic [21:0]        correction_low;
+  // 2^16 - D is the signed 10-bit two's complement of error_3. It is taken as the
+  // complement plus one, and the +1 enters the low half as one more X0 row. The other terms
+  // of the sum are multiples of 32, so the low half's bits 4:0 cannot change the result and
+  // are dropped.
+  logic [9:0]         error_inverse;
+  logic [20:0]        correction_low;
   logic signed [20:0] correction_high;
 
   assign error_inverse   = ~error_3;
-  assign correction_low  = seed_3 * error_inverse[5:0] + {6'd0, seed_3};
-  assign correction_high = $signed({1'b0, seed_3}) * $signed(error_inverse[10:6]);
+  assign correction_low  = seed_3 * error_inverse[4:0] + {5'd0, seed_3};
+  assign correction_high = $signed({1'b0, seed_3}) * $signed(error_inverse[9:5]);
 
   logic [15:0]        correction_low_4;
   logic signed [20:0] correction_high_4;
@@ -120,7 +131,7 @@ module bsc_ratio_lane (
 
   always_ff @(posedge clk)
     if (load[4]) begin
-      correction_low_4  <= correction_low[21:6];
+      correction_low_4  <= correction_low[20:5];
       correction_high_4 <= correction_high;
       lead_4            <= lead_3;
       seed_4            <= seed_3;
@@ -128,9 +139,9 @@ module bsc_ratio_lane (
     end
 
   // Sum the reciprocal X1 = (X0 * 2^16 + X0 * (2^16 - D)) >> 16
-  logic signed [26:0] reciprocal_sum;
+  logic signed [27:0] reciprocal_sum;
 
-  assign reciprocal_sum = $signed({1'b0, seed_4, 10'd0}) + $signed({11'd0, correction_low_4}) + 27'(correction_high_4);
+  assign reciprocal_sum = 28'(correction_high_4) + $signed({1'b0, seed_4, 11'd0}) + $signed({12'd0, correction_low_4});
 
   logic [15:0] reciprocal_5;
   logic [3:0]  lead_5;
@@ -138,7 +149,7 @@ module bsc_ratio_lane (
 
   always_ff @(posedge clk)
     if (load[5]) begin
-      reciprocal_5 <= reciprocal_sum[25:10];
+      reciprocal_5 <= reciprocal_sum[26:11];
       lead_5       <= lead_4;
       pix_5        <= pix_4;
     end
