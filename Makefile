@@ -250,7 +250,7 @@ $(ROUTED_SPEF): $(DETAIL_ROUTE_DB) flow/extract.tcl
 $(ECO_DIR)/eco.stamp: $(DETAIL_ROUTE_DB) $(ROUTED_SPEF) FORCE
 	$(call stamp,$(DETAIL_ROUTE_DB) $(ROUTED_SPEF) flow/eco.sh flow/eco.tcl flow/eco_clock_drivers.tcl flow/eco_known_pins.txt $(CORNER_INPUTS),$(SETUP_MARGIN) $(HOLD_MARGIN) \
 	  $(ECO_HOLD_BUFFER) $(ECO_HOLD_BUFFER_DELAY) $(ECO_NEIGHBOUR_REACH) $(GRT_LAYER_ADJUSTMENTS) $(ROUTE_THREADS) $(FILL_CELLS) \
-	  $(ECO_PORT_BUFFER) $(ECO_ROUTE_ALL) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_ROUTE_ATTEMPTS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER))
+	  $(ECO_PORT_BUFFER) $(ECO_PORT_REACH) $(ECO_ROUTE_ALL) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_CLOCK_SPAN) $(ECO_ROUTE_ATTEMPTS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER))
 
 # Detailed routing that stops on a pin without an access point runs the stage again from the
 # start, up to ECO_ROUTE_ATTEMPTS times, with that pin's net and its neighbours' nets unrouted
@@ -323,12 +323,23 @@ views: $(FINAL_GDS) $(VIEW_SPEF) $(VIEW_LIBS) $(VIEW_SDC) $(VIEWS_DIR)/rainstorm
 
 # Full sign-off
 # The build folder is emptied first, so every level is rebuilt from the checkout. Both the
-# sign-off command and the project's own checks run, and either one failing fails the target.
+# sign-off command and the project's own checks run, side by side on the finished views, and
+# either one failing fails the target. Each keeps its output in a log of its own.
+.PHONY: signoff signoff-command signoff-checks
 signoff:
 	rm -rf "$$(readlink -m $(BUILD))"
 	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory -k -j 2 signoff-command signoff-checks
+
+signoff-command:
+	@mkdir -p $(BUILD)/logs
+	$(SIGNOFF) $(SIGNOFF_ARGS) > $(BUILD)/logs/signoff_command.log 2>&1; status=$$?; \
+	  tail -n 40 $(BUILD)/logs/signoff_command.log; exit $$status
+
+signoff-checks:
+	@mkdir -p $(BUILD)/logs
 	status=0; \
-	$(SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory checks-layout || status=1; \
+	$(MAKE) --no-print-directory -k checks > $(BUILD)/logs/checks.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory -k checks-layout > $(BUILD)/logs/checks_layout.log 2>&1 || status=1; \
+	grep -h '^CHECK ' $(BUILD)/logs/checks.log $(BUILD)/logs/checks_layout.log; \
 	exit $$status

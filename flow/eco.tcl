@@ -3,9 +3,10 @@
 #   0. a tie cell that holds several macros gets a copy beside each further macro;
 #   1. drivers of nets whose slew at SS comes within ECO_SLEW_MARGIN of the limit get a larger
 #      cell, or a buffer where no larger cell may be used;
-#   2. each input that meets logic, and each output that no buffer drives, gets ECO_PORT_BUFFER;
+#   2. each input that meets logic, and each output that no buffer drives, gets ECO_PORT_BUFFER,
+#      and an output far from its register gets repeaters at most ECO_PORT_REACH apart;
 #   3. cells on paths that miss setup become SLVT (same footprint, same wires);
-#   4. hold misses get RVT buffers ahead of the data pin;
+#   4. endpoints within HOLD_MARGIN of a hold miss get RVT buffers ahead of the data pin;
 #   5. clock nets that are slow at TT (listed by flow/eco_clock_drivers.tcl) are split.
 # Every change is made in the database itself (swapMaster, new instances and nets), which the
 # timer follows, so the extracted wires of every unchanged net stay in use; the resizer is not
@@ -312,6 +313,7 @@ for {set round 1} {$round <= 3} {incr round} {
 
 # 2. Port buffers
 set ports 0
+set repeaters 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
@@ -341,11 +343,29 @@ foreach bterm [$block getBTerms] {
   if {$direction eq "input"} {
     place_at [buffer_after [$net getName] $::env(ECO_PORT_BUFFER) $buffer] $x $y
   } else {
-    place_at [buffer_port [$net getName] $::env(ECO_PORT_BUFFER) $buffer] $x $y
+    set port_buffer [buffer_port [$net getName] $::env(ECO_PORT_BUFFER) $buffer]
+    place_at $port_buffer $x $y
+    # An output whose register stands far from the port gets repeaters on the way, evenly spaced
+    # and at most ECO_PORT_REACH apart. In run 10, scan_out[2]'s buffer stood at the port and its
+    # register, a scan flop with the weakest output, drove the wire across the die (0.545 ns at SS).
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}]
+    set count [expr {int(ceil($distance / $::env(ECO_PORT_REACH))) - 1}]
+    set load [$port_buffer findITerm A]
+    for {set k $count} {$k >= 1} {incr k -1} {
+      set share [expr {double($k) / ($count + 1)}]
+      set repeater [buffer_before $load $::env(ECO_PORT_BUFFER) ${buffer}_rep$k]
+      place_at $repeater [expr {int($driver_x + ($x - $driver_x) * $share)}] \
+        [expr {int($driver_y + ($y - $driver_y) * $share)}]
+      dict set changed ${buffer}_rep$k [format "repeater %d of %d for output %s, %.0f um from its register" \
+        $k $count $name $distance]
+      set load [$repeater findITerm A]
+      incr repeaters
+    }
   }
   dict set changed $buffer "port buffer for $direction $name"
 }
-puts "eco: $ports port buffers"
+puts "eco: $ports port buffers, $repeaters repeaters on outputs"
 read_routed_wires
 report_corners eco_after_sizes
 puts "eco_after_sizes: [sta::max_slew_violation_count] pins over their slew limit"
@@ -409,12 +429,15 @@ puts "eco: $swapped cells swapped to SLVT"
 
 # 4. Hold buffers
 read_routed_wires
-# Each endpoint that misses hold at either corner, and has setup slack to spare at SS, gets
-# buffers ahead of its data pin up to the hold margin. One buffer gives about 10 ps at FF.
+# Each endpoint within the hold margin at either corner, and with setup slack to spare at SS, gets
+# buffers ahead of its data pin up to the margin. One buffer gives about 10 ps at FF. Endpoints
+# that met hold by less than the margin are taken too: in run 10 the ECO took only misses, and
+# three endpoints that had met hold by a few ps missed it by up to 3.4 ps once every net was
+# routed again.
 set misses {}
 foreach corner {FF SS} {
-  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
-                  -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 5000 \
+                  -endpoint_path_count 1 -slack_max $::env(HOLD_MARGIN)] {
     set pin [get_full_name [$path pin]]
     set slack [sta::time_sta_ui [$path slack]]
     if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} {
@@ -422,7 +445,7 @@ foreach corner {FF SS} {
     }
   }
 }
-puts "eco: [dict size $misses] endpoints miss hold"
+puts "eco: [dict size $misses] endpoints within $::env(HOLD_MARGIN) ps of missing hold"
 set inserted 0
 set skipped 0
 set plan {}
@@ -452,10 +475,12 @@ report_corners eco_after_hold
 
 # 5. Clock nets that are slow at TT
 # In run 7 these were leaf buffers whose six to eight registers lie up to 135 um apart, so the
-# slew comes from the wire and a larger buffer does not cure it. Each such net's sinks are split
-# at the median along the net's longer side, and the half farther from the driver gets a copy of
-# the driver at its centre, fed from the driver's own input net, so that both halves keep about
-# the same clock arrival. A clock gate, which has no such copy, is upsized instead. This comes
+# slew comes from the wire and a larger buffer does not cure it. Each such net's sinks are cut
+# along the net's longer side into groups of equal count, as many as make each group span about
+# ECO_CLOCK_SPAN at most (two at least); the driver keeps the group nearest to it, and each other
+# group gets a copy of the driver at its centre, fed from the driver's own input net, so that all
+# groups keep about the same clock arrival. In run 10 a cut into two halves left two of seven
+# such nets over the limit, since their halves still spanned too much wire. A clock gate, which has no such copy, is upsized instead. This comes
 # last: the new nets have no extracted wires until they are routed, so their registers would look
 # early to the hold repair above.
 proc sink_pins {driver_inst} {
@@ -468,7 +493,7 @@ proc sink_pins {driver_inst} {
   return $sinks
 }
 
-proc split_clock_net {driver_name clone_name} {
+proc split_clock_net {driver_name clone_prefix} {
   global block
   set driver [$block findInst $driver_name]
   set input_net [[$driver findITerm A] getNet]
@@ -486,39 +511,62 @@ proc split_clock_net {driver_name clone_name} {
     lappend ys $y
   }
   if {[llength $sinks] < 2} {
-    return 0
+    return {}
   }
-  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
-                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$span_x >= $span_y ? 1 : 2}]
+  set span [expr {max($span_x, $span_y) / 1000.0}]
+  # Groups along the longer side, each spanning at most about ECO_CLOCK_SPAN
+  set groups [expr {min([llength $sinks], max(2, int(ceil($span / $::env(ECO_CLOCK_SPAN)))))}]
   set sinks [lsort -integer -index $axis $sinks]
-  set half [expr {[llength $sinks] / 2}]
-  set low [lrange $sinks 0 [expr {$half - 1}]]
-  set high [lrange $sinks $half end]
+  set parts {}
+  for {set g 0} {$g < $groups} {incr g} {
+    set first [expr {$g * [llength $sinks] / $groups}]
+    set last [expr {($g + 1) * [llength $sinks] / $groups - 1}]
+    set part [lrange $sinks $first $last]
+    set cx 0
+    set cy 0
+    foreach sink $part {
+      set cx [expr {$cx + [lindex $sink 1]}]
+      set cy [expr {$cy + [lindex $sink 2]}]
+    }
+    lappend parts [list $part [expr {$cx / [llength $part]}] [expr {$cy / [llength $part]}]]
+  }
+  # The driver keeps the group nearest to it, and each other group gets a copy at its centre
   lassign [[$driver findITerm A] getAvgXY] found dx dy
-  set driver_pos [expr {$axis == 1 ? $dx : $dy}]
-  set median [lindex $sinks $half $axis]
-  set far [expr {$driver_pos < $median ? $high : $low}]
-  set cx 0
-  set cy 0
-  foreach sink $far {
-    incr cx [lindex $sink 1]
-    incr cy [lindex $sink 2]
+  set nearest 0
+  set nearest_distance 1e18
+  for {set g 0} {$g < $groups} {incr g} {
+    lassign [lindex $parts $g] part cx cy
+    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    if {$distance < $nearest_distance} {
+      set nearest $g
+      set nearest_distance $distance
+    }
   }
-  set cx [expr {$cx / [llength $far]}]
-  set cy [expr {$cy / [llength $far]}]
-  set clone [odb::dbInst_create $block [$driver getMaster] $clone_name]
-  set clone_net [odb::dbNet_create $block ${clone_name}_net]
-  $clone_net setSigType CLOCK
-  [$clone findITerm A] connect $input_net
-  [$clone findITerm Y] connect $clone_net
-  foreach sink $far {
-    set iterm [lindex $sink 0]
-    $iterm disconnect
-    $iterm connect $clone_net
+  set clones {}
+  for {set g 0} {$g < $groups} {incr g} {
+    if {$g == $nearest} {
+      continue
+    }
+    lassign [lindex $parts $g] part cx cy
+    set clone_name ${clone_prefix}_[llength $clones]
+    set clone [odb::dbInst_create $block [$driver getMaster] $clone_name]
+    set clone_net [odb::dbNet_create $block ${clone_name}_net]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect $input_net
+    [$clone findITerm Y] connect $clone_net
+    foreach sink $part {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation $cx $cy
+    $clone setPlacementStatus PLACED
+    lappend clones [list $clone_name [llength $part] [format %.0f $span]]
   }
-  $clone setLocation $cx $cy
-  $clone setPlacementStatus PLACED
-  return [llength $far]
+  return $clones
 }
 
 set targets {}
@@ -528,20 +576,24 @@ while {[gets $fp line] >= 0} {
   dict set targets $inst [list $slew_tt [expr {[worst_sink_slew $inst] * $::env(ECO_CLOCK_SLEW) / $slew_tt}]]
 }
 close $fp
+set split 0
 set clones 0
 dict for {inst target} $targets {
   lassign $target slew_tt slew_ss
   if {[string match BUF* [get_property [get_cells $inst] ref_name]]} {
-    incr clones
-    set clone eco_clock_$clones
-    set moved [split_clock_net $inst $clone]
-    dict set changed $clone "clock slew [format %.1f $slew_tt] ps at TT: copy of $inst for $moved of its sinks"
-    dict set changed $inst "clock slew [format %.1f $slew_tt] ps at TT: half of its sinks moved to $clone"
+    incr split
+    set copies [split_clock_net $inst eco_clock_$split]
+    foreach copy $copies {
+      lassign $copy clone moved span
+      incr clones
+      dict set changed $clone "clock slew [format %.1f $slew_tt] ps at TT: copy of $inst for $moved of its sinks over $span um"
+    }
+    dict set changed $inst "clock slew [format %.1f $slew_tt] ps at TT: sinks shared with [llength $copies] copies"
   } else {
     upsize $inst "clock slew [format %.1f $slew_tt] ps at TT"
   }
 }
-puts "eco: [dict size $targets] clock drivers slow at TT, $clones split"
+puts "eco: [dict size $targets] clock drivers slow at TT, $split split with $clones copies"
 
 # Keep the list of changes
 set out [open $::env(REPORT_DIR)/eco_changes.txt w]

@@ -93,9 +93,13 @@ export ECO_NEIGHBOUR_REACH   := 2.0
 export ECO_ROUTE_ALL         := 1
 # Each input port that meets logic, and each output driven by other than a buffer, gets this buffer.
 export ECO_PORT_BUFFER       := BUFx4_ASAP7_75t_R
+# An output port this many um or more from its register gets repeaters at most this far apart.
+export ECO_PORT_REACH        := 80
 # A driver whose routed slew at SS comes within this share of the limit is upsized.
 export ECO_SLEW_MARGIN       := 0.10
 # A clock gate whose output slew at TT exceeds this many ps gets the next larger gate.
 export ECO_CLOCK_SLEW        := 55
+# A clock net that is split for slew is cut into groups that span about this many um at most.
+export ECO_CLOCK_SPAN        := 30
 # Runs of the stage before it gives up on pins without an access point.
 export ECO_ROUTE_ATTEMPTS    := 4
