@@ -377,6 +377,14 @@ puts "eco_after_sizes: [sta::max_slew_violation_count] pins over their slew limi
 proc sequential {master} {
   return [regexp {^(SDF|DFF|ICG|DHL|DLL|fakeram)} $master]
 }
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
 set swapped 0
 for {set round 1} {$round <= 4} {incr round} {
   set ends [find_timing_paths -path_delay max -corner SS -group_path_count 1000 \
@@ -387,8 +395,20 @@ for {set round 1} {$round <= 4} {incr round} {
   set twins {}
   foreach end $ends {
     set cells {}
-    # The last pin is the endpoint, on the capturing register.
-    foreach pin [lrange [[$end path] pins] 0 end-1] {
+    # The timer lists a path from its endpoint back to its start, through the launching clock's
+    # tree to the clock port. Read in that order, run 10's ECO took the launching tree's buffers
+    # for the data part and swapped 78 clock buffers and no data cell, which moved the clock
+    # arrivals by up to 62 ps (skew 67 to 95 ps at SS). So the list is put in launch order, the
+    # endpoint, on the capturing register, is left out, and no cell that drives a clock net
+    # is taken.
+    set pins [[$end path] pins]
+    if {[get_full_name [lindex $pins 0]] eq [get_full_name [$end pin]]} {
+      set pins [lreverse $pins]
+    }
+    if {[get_full_name [lindex $pins end]] ne [get_full_name [$end pin]]} {
+      error "eco: the path to [get_full_name [$end pin]] does not end on its endpoint"
+    }
+    foreach pin [lrange $pins 0 end-1] {
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL" || $iterm eq ""} {
         continue
@@ -397,6 +417,9 @@ for {set round 1} {$round <= 4} {incr round} {
       if {[sequential [[$inst getMaster] getName]]} {
         # The data part starts after the last register or clock gate on the path.
         set cells {}
+        continue
+      }
+      if {[drives_clock $inst]} {
         continue
       }
       if {[lsearch -exact $cells [$inst getName]] < 0} {
