@@ -477,7 +477,8 @@ dict for {name slack} $misses {
   set setup [sta::time_sta_ui [[find_timing_paths -to $pin -path_delay max -corner SS] slack]]
   set count [expr {int(ceil(($::env(HOLD_MARGIN) - $slack) / $::env(ECO_HOLD_BUFFER_DELAY)))}]
   if {$setup < $count * 2 * $::env(ECO_HOLD_BUFFER_DELAY) + 20} {
-    puts [format "eco: %s misses hold by %.1f ps, setup slack %.1f ps is too small" $name $slack $setup]
+    puts [format "eco: %s has hold slack %.1f ps, under the margin, and setup slack %.1f ps is too small for a buffer" \
+      $name $slack $setup]
     incr skipped
     continue
   }
