@@ -503,8 +503,9 @@ report_corners eco_after_hold
 # along the net's longer side into groups of equal count, as many as make each group span about
 # ECO_CLOCK_SPAN at most (two at least); the driver keeps the group nearest to it, and each other
 # group gets a copy of the driver at its centre, fed from the driver's own input net, so that all
-# groups keep about the same clock arrival. In run 10 a cut into two halves left two of seven
-# such nets over the limit, since their halves still spanned too much wire. A clock gate, which has no such copy, is upsized instead. This comes
+# groups keep about the same clock arrival; the driver itself moves to the centre of its group.
+# In run 10 a cut into two halves left two of seven such nets over the limit: one whose halves
+# still spanned too much wire, and one whose driver stood away from all of its sinks. A clock gate, which has no such copy, is upsized instead. This comes
 # last: the new nets have no extracted wires until they are routed, so their registers would look
 # early to the hold repair above.
 proc sink_pins {driver_inst} {
@@ -569,6 +570,12 @@ proc split_clock_net {driver_name clone_prefix} {
       set nearest_distance $distance
     }
   }
+  # The driver moves to the centre of the group that it keeps: in run 10 three such nets held
+  # their sinks within 5 to 13 um and still read over 60 ps at TT, since the driver stood away
+  # from all of them.
+  lassign [lindex $parts $nearest] part cx cy
+  $driver setLocation $cx $cy
+  $driver setPlacementStatus PLACED
   set clones {}
   for {set g 0} {$g < $groups} {incr g} {
     if {$g == $nearest} {
@@ -612,7 +619,7 @@ dict for {inst target} $targets {
       incr clones
       dict set changed $clone "clock slew [format %.1f $slew_tt] ps at TT: copy of $inst for $moved of its sinks over $span um"
     }
-    dict set changed $inst "clock slew [format %.1f $slew_tt] ps at TT: sinks shared with [llength $copies] copies"
+    dict set changed $inst "clock slew [format %.1f $slew_tt] ps at TT: moved to the centre of its sinks, shared with [llength $copies] copies"
   } else {
     upsize $inst "clock slew [format %.1f $slew_tt] ps at TT"
   }
