@@ -372,8 +372,9 @@ puts "eco_after_sizes: [sta::max_slew_violation_count] pins over their slew limi
 
 # 3. Flavour swaps on the setup paths
 # Each LVT or RVT cell on the data part of a path that misses setup at SS becomes its SLVT twin,
-# which has the same footprint and pins, so no wire changes. Rounds go on until setup is met, or
-# no path has a cell left to swap.
+# which has the same footprint and pins, so no wire changes. Rounds go on until setup is met, no
+# path has a cell left to swap, or ten rounds have run (a dry run on run 8's routed database
+# still found 12 cells to swap in its fourth and last round).
 proc sequential {master} {
   return [regexp {^(SDF|DFF|ICG|DHL|DLL|fakeram)} $master]
 }
@@ -386,7 +387,7 @@ proc drives_clock {inst} {
   return 0
 }
 set swapped 0
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 10} {incr round} {
   set ends [find_timing_paths -path_delay max -corner SS -group_path_count 1000 \
               -endpoint_path_count 1 -slack_max $::env(SETUP_MARGIN)]
   if {[llength $ends] == 0} {
