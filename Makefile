@@ -192,6 +192,7 @@ FINAL_DIR       := $(BUILD)/final
 VIEWS_DIR       := $(BUILD)/views
 TREE_DB         := $(CTS_DIR)/tree.odb
 CTS_DB          := $(CTS_DIR)/cts.odb
+TREE_CHAIN_LIST := $(CTS_DIR)/chains.txt
 GLOBAL_ROUTE_DB := $(ROUTE_DIR)/global_route.odb
 DETAIL_ROUTE_DB := $(ROUTE_DIR)/detail_route.odb
 ROUTED_SPEF     := $(ROUTE_DIR)/detail_route.spef
@@ -214,12 +215,15 @@ $(TREE_DB): $(CTS_DIR)/cts.stamp
 	$(call run,cts,$(LATE_ENV) INPUT_DB=$(DETAIL_PLACE_DB) OUTPUT_DB=$@ $(OPENROAD) flow/cts.tcl)
 	$(call no_unmatched,cts)
 
-$(CTS_DIR)/cts_repair.stamp: $(TREE_DB) FORCE
-	$(call stamp,$(TREE_DB) flow/cts_repair.tcl $(CORNER_INPUTS),$(SETUP_MARGIN) $(HOLD_MARGIN) $(CTS_REPAIR_TNS) \
+$(CTS_DIR)/cts_repair.stamp: $(TREE_DB) $(CHAIN_LIST) FORCE
+	$(call stamp,$(TREE_DB) $(CHAIN_LIST) flow/cts_repair.tcl flow/scan_order.tcl $(CORNER_INPUTS),$(SETUP_MARGIN) $(HOLD_MARGIN) $(CTS_REPAIR_TNS) \
 	  $(CTS_SETUP_ITERATIONS) $(DONT_USE_CELLS))
 
-$(CTS_DB): $(CTS_DIR)/cts_repair.stamp
-	$(call run,cts_repair,$(LATE_ENV) INPUT_DB=$(TREE_DB) OUTPUT_DB=$@ $(OPENROAD) flow/cts_repair.tcl)
+# The repair first orders the scan chains leaf by leaf on the tree (flow/scan_order.tcl), and
+# writes the chain list that the later stages and the scan shift check read.
+$(CTS_DB) $(TREE_CHAIN_LIST) &: $(CTS_DIR)/cts_repair.stamp
+	$(call run,cts_repair,$(LATE_ENV) INPUT_DB=$(TREE_DB) OUTPUT_DB=$(CTS_DB) CHAIN_LIST=$(CHAIN_LIST) \
+	  TREE_CHAIN_LIST=$(TREE_CHAIN_LIST) $(OPENROAD) flow/cts_repair.tcl)
 	$(call no_unmatched,cts_repair)
 
 cts: $(CTS_DB)

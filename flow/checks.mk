@@ -97,7 +97,8 @@ check-slvt-share-fails:
 CHECKS_OPENROAD := openroad -no_init -exit -threads 4
 LAYOUT_DB       ?= $(firstword $(wildcard $(BUILD)/final/rainstorm_bsc.odb $(BUILD)/place/detail_place.odb) $(BUILD)/place/scan_stitch.odb)
 GRID_DB_CHECKED ?= $(firstword $(wildcard $(BUILD)/final/rainstorm_bsc.odb $(BUILD)/place/detail_place.odb) $(BUILD)/floorplan/power_grid.odb)
-SCAN_CHAIN_LIST ?= $(BUILD)/place/chains.txt
+# The chains are ordered again on the clock tree, so a database from the tree on has the tree's list.
+SCAN_CHAIN_LIST ?= $(if $(wildcard $(BUILD)/final/rainstorm_bsc.odb),$(BUILD)/cts/chains.txt,$(BUILD)/place/chains.txt)
 UTILIZATION_DB  ?= $(BUILD)/floorplan/scan_swap.odb
 CHECK_TECH_LEF  ?= $(BUILD)/platform/asap7_tech_7m.lef
 

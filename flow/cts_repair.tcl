@@ -6,6 +6,11 @@
 # ten moves in under a minute.
 set_thread_count $::env(THREADS)
 read_db $::env(INPUT_DB)
+
+# Order the scan chains leaf by leaf on the tree, before the timer reads the netlist
+source $::env(FLOW_DIR)/scan_order.tcl
+order_chains_by_leaf [ord::get_db_block] $::env(CHAIN_LIST) $::env(TREE_CHAIN_LIST)
+
 source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)

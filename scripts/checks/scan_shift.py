@@ -62,7 +62,7 @@ def main():
     source.add_argument("--db", default=str(ROOT / "build/place/scan_stitch.odb"),
                         help="stitched database, written out as a netlist")
     source.add_argument("--netlist", help="stitched gate-level netlist in place of a database")
-    parser.add_argument("--chains", default=str(ROOT / "build/place/chains.txt"))
+    parser.add_argument("--chains", default=str(ROOT / "build/cts/chains.txt"))
     parser.add_argument("--out", default=str(ROOT / "build/checks/scan_shift"))
     args = parser.parse_args()
 
