@@ -22,10 +22,11 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 all: place
 
 # Rewrite a stamp only when the hash of its files and settings changes
-# A stage depends on its stamp, so it reruns on a change of content, never on a date alone.
+# A stage depends on its stamp, so it reruns on a change of content, never on a date alone. Paths
+# inside the checkout are hashed relative to it, so a build folder serves any checkout of the same files.
 define stamp
 @mkdir -p $(dir $@)
-@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
+@{ echo '$(strip $(2))'; sha256sum $(1) | sed 's| $(CURDIR)/| |'; } | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
