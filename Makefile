@@ -233,7 +233,8 @@ global-route: $(GLOBAL_ROUTE_DB)
 
 $(ROUTE_DIR)/global_route.stamp: $(CTS_DB) FORCE
 	$(call stamp,$(CTS_DB) flow/global_route.tcl $(CORNER_INPUTS),$(GRT_LAYER_ADJUSTMENTS) $(GRT_OVERFLOW_MAX) \
-	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER))
+	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(SETUP_MARGIN) $(GRT_REPAIR_TNS) $(GRT_SETUP_ITERATIONS) \
+	  $(DONT_USE_CELLS))
 
 $(GLOBAL_ROUTE_DB): $(ROUTE_DIR)/global_route.stamp
 	$(call run,global_route,$(LATE_ENV) INPUT_DB=$(CTS_DB) OUTPUT_DB=$@ REPORT_DIR=$(ROUTE_DIR) $(OPENROAD) flow/global_route.tcl)

@@ -32,6 +32,31 @@ if {$overflow > $::env(GRT_OVERFLOW_MAX)} {
 
 # Report wire and timing
 estimate_parasitics -global_routing
+report_corners global_route_before_repair
+
+# Repair setup on the routed guides
+# The repair after the tree sees wires estimated from placement. In run 11 it left -43.8 ps, and
+# the same block read -79.7 ps on the global routes; a repair on those routes, with the moved and
+# new cells placed and their nets routed again incrementally, took it to -23.9 ps in 246 s on 4
+# threads with hold unchanged.
+global_route -start_incremental -allow_congestion
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(GRT_REPAIR_TNS) \
+  -max_iterations $::env(GRT_SETUP_ITERATIONS)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+set overflow 0
+if {[file exists $congestion_report]} {
+  set report [open $congestion_report]
+  set overflow [regexp -all {violation type} [read $report]]
+  close $report
+}
+puts "global_route: $overflow congested gcells after the repair"
+if {$overflow > $::env(GRT_OVERFLOW_MAX)} {
+  write_db $::env(REPORT_DIR)/global_route_failed.odb
+  error "global_route: $overflow congested gcells after the repair, more than $::env(GRT_OVERFLOW_MAX); see $congestion_report"
+}
+estimate_parasitics -global_routing
 report_corners global_route
 report_clock_skew -setup
 

@@ -70,6 +70,9 @@ export SETUP_MARGIN := 0
 export HOLD_MARGIN  := 10
 export CTS_REPAIR_TNS       := 100
 export CTS_SETUP_ITERATIONS := 200
+# Setup repair on the global routes
+export GRT_REPAIR_TNS       := 100
+export GRT_SETUP_ITERATIONS := 300
 
 # Global routing
 # Capacity kept back per layer, with M2 and M3 reserved most for pin access.
