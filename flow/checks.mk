@@ -79,13 +79,16 @@ check-gated-flops-fails:
 	@echo "check-gated-flops-fails: the check caught the bypassed gates as expected"
 
 # SLVT share
+# The share is read on the final netlist once it exists, since the flow's repairs and the ECO swap
+# cells to SLVT after synthesis.
+SLVT_NETLIST ?= $(firstword $(wildcard $(BUILD)/views/rainstorm_bsc.v) $(CHECK_NETLIST))
 check-slvt-share:
-	$(PYTHON) scripts/checks/slvt_share.py $(CHECK_NETLIST) --out $(CHECKS_DIR)/slvt_share
+	$(PYTHON) scripts/checks/slvt_share.py $(SLVT_NETLIST) --out $(CHECKS_DIR)/slvt_share
 
 # Show that the check catches too many SLVT cells
 check-slvt-share-fails:
 	@mkdir -p $(CHECKS_DIR)/slvt_share_fails
-	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/' $(CHECK_NETLIST) > $(CHECKS_DIR)/slvt_share_fails/renamed.v
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/' $(SLVT_NETLIST) > $(CHECKS_DIR)/slvt_share_fails/renamed.v
 	if $(PYTHON) scripts/checks/slvt_share.py $(CHECKS_DIR)/slvt_share_fails/renamed.v \
 	  --out $(CHECKS_DIR)/slvt_share_fails 2>&1 | tee $(CHECKS_DIR)/slvt_share_fails/check.log; then \
 	  echo "check-slvt-share-fails: the check passed an all-SLVT netlist"; exit 1; fi

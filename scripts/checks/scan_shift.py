@@ -18,7 +18,9 @@ HARNESS = ROOT / "scripts/checks/scan_shift_tb.sv"
 CHAIN_HEADER = re.compile(r"^chain (\d+) (\S+) (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\]$")
 MARGIN_CYCLES = 100
 CHAINS = 8
-BUILD_TIMEOUT_S = 480
+# The build took 402 s in run 10 (4 threads); in run 11, beside another run's detailed routing
+# and the sign-off command, it had not ended after 480 s. A build that does not end in time fails.
+BUILD_TIMEOUT_S = 1200
 RUN_TIMEOUT_S = 120
 
 
