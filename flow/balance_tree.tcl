@@ -200,8 +200,10 @@ namespace eval balance_tree {
       summary "round $round" $groups
     }
     # Mark the new nets as clock nets for the router
+    # insert_buffer appends a number to the net name that it is given (clkpad_643_net2183), so
+    # the pattern ends in a wildcard; up to run 12 it ended in _net and matched none of them.
     foreach net [$block getNets] {
-      if {[string match clkpad_*_net [$net getName]]} {
+      if {[string match clkpad_*_net* [$net getName]]} {
         $net setSigType CLOCK
       }
     }
