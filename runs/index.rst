@@ -129,3 +129,14 @@ standard cells without fill, taps and decap.
      - 91,924
      - 12,838
      - Run 10: the repaired ECO, the views and a recorded sign-off run
+   * - 11
+     - aa48057 to detailed routing, b2963ab from the ECO on
+     - make signoff from an empty folder, to the verdict
+     - -41.4
+     - -1.4
+     - -10.6 ps at FF
+     - 0
+     - 0 router violations; DRC and LVS passed
+     - 91,710
+     - 12,750
+     - Run 11: the retimed RTL and the repaired ECO, from an empty build folder

@@ -13,98 +13,112 @@ the stack cut to M1 to M7, clocked at 1.0 GHz, with nine 256x128 SRAMs.
 The picture (`scripts/layout_picture.py`, which `make picture` runs on the final DEF) shows run 10
 after the ECO: the nine macros in one row along the south edge in data-flow order (raw 0 to 3,
 luma 0 to 2, ratio 0 and 1, west to east), the logic band above them, and the M7 supply straps
-over everything.
+over everything. Rendered the same way, run 11's DEF shows one layer as a solid fill over the
+whole core, which hides the rest; the cause is not yet found, so the picture is not renewed.
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared (below). Run 10 took the full-size
-design through the ECO stage on the routed database, to the final database, GDS and hand-off
-views, and one whole `signoff run --record` judged it: every check ran, and the verdict was
-SIGNOFF FAIL with 25 checks passed, slack, clocks and electrical open (each failing item on the
-pending list), and record failed only because its pending row was stale once that run had
-written `runs/signoff.csv`. With the row removed, a second whole run on the same database from
-commit 41a4f3b ended SIGNOFF OPEN: 25 passed, and slack, clocks and electrical open on listed
-items, with the same figures and the same recorded row. The design misses setup by 51.2 ps on 14 endpoints and hold by 3.4 ps
-on 3, slew on one port buffer's input, clock-pin slew at TT on 9 pins, and the project's clock-skew
-limit (94.8 ps at SS against 80). Each miss is listed under What is open and in `signoff/pending`
-with its figure and cause. Equivalence with the RTL, LVS, DRC, routing, IR drop and gate-level
-simulation pass on the final database.
+The design is **not signed off**. Run 11 built the full-size design with `make signoff` from an
+empty build folder, with no stop, through the ECO, GDS, the hand-off views, a whole `signoff run`
+and the project's checks. Its checkout moved before the ECO stage began: the stages up to detailed
+routing ran from commit aa48057 and the ECO and everything after it from commit b2963ab, whose
+changes touch only the ECO script. Sign-off ended OPEN: every check ran, and slack, electrical
+and clocks are open on the items that `signoff/pending` lists with their figures and causes.
+Equivalence with the synthesized netlist and with the RTL, LVS, DRC, routing, IR drop, gate-level
+simulation, mutants and coverage are judged in the same run (see the table and run 11's record for
+each one's result).
 
-The ECO's routing now converges: it removes the wires of every signal net and routes them again
-from their guides (63 minutes on 8 threads), because routing around the kept wires stopped on
-pins of untouched flops (DRT-1231) in run 9. Run 9's sign-off run found three faults of the ECO
-itself (output port buffers that took their register's other loads, the port's net name left on
-the register's side, and one tie cell for six SRAMs), which run 10 repairs.
+Run 11 carries the RTL retiming of the luma estimator, the horizontal tap sum and the ratio lane's
+seed table (commits d6bc857, bdd7663 and cb0f52f; reason: the setup misses of run 10's sign-off
+report), and an ECO that puts repeaters on outputs far from their register, buffers every endpoint
+within the hold margin, and cuts slow clock nets into groups with the driver moved to its own.
+A dry run of the ECO before this run found that its SLVT swap step had read each path from the
+endpoint back to the clock port and swapped the launching clock tree's buffers instead of data
+cells; that, not the clock splits, took run 10's clock skew from 67.3 to 94.8 ps. The step now
+swaps data cells only.
 
-Figures below come from run 10 (the ECO, the views and the sign-off run from commit 606854c, on
-run 8's routed database, which reproduced run 7 up to detailed routing), unless a row names
-another source. Each run is recorded in the run table (runs, Runs).
+What run 11 closed against run 10: the slew at an output's port buffer (repeaters on outputs far
+from their register), the clock-pin slew at TT, and the SLVT swaps on the clock tree. What it did not: setup at SS is
+-41.4 ps on 96 endpoints after the ECO (the flow repaired setup only on placement estimates, and
+the global routes read -79.7 ps), hold misses by 10.6 ps at FF after the ECO's full reroute, two
+pins read 0.327 ns of slew against 0.32, and the clock tree is spread by two chains of padding
+buffers that legalisation scattered (port-register skew 70.1 ps against 50, and the project's
+skew check 141.2 ps against 80).
+
+Run 12 (commit d512f37) adds the scan chains ordered leaf by leaf on the clock tree, which cut the
+tree's hold buffers from 10,838 to 4,629, and a setup repair on the global routes (-81.3 to
+-37.5 ps); its ECO planned -1.5 ps of setup before routing. It runs `make signoff` from an empty
+folder at one commit, and its results are not in this README yet.
+
+Figures below come from run 11, unless a row names another source. Each run is recorded in the run
+table (runs, Runs).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| bit-exact against the model | every output pixel | the bench's 16 items pass on RTL, and gate-level simulation's 24 on the final netlist | `signoff` bench and gatesim, run 10 |
+| bit-exact against the model | every output pixel | the bench's 16 items pass on RTL, and gate-level simulation's 24 on the final netlist | `signoff` bench and gatesim, run 11 |
 | throughput | 2 input pixels per cycle on 2,048-pixel lines | 2.000 | bench run `workload` |
-| raw-to-ratio latency, worst pair | 18 cycles at most | 17 | `make check-latency`, run 10 |
-| `clk_pix` setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | -51.2 ps on 14 of 26,481 endpoints (missed) | `signoff` slack, run 10 |
-| hold at FF | slack >= 0 | -3.4 ps on 3 endpoints (missed) | `signoff` slack, run 10 |
-| `clk_cfg` 250 MHz, scan shift 100 MHz | slack >= 0 | setup met at every corner; shift-mode hold misses on the same 3 endpoints | `signoff` slack, run 10 |
-| skew within `clk_pix`, SRAM clock pins included | 80 ps at most | 94.8 ps at SS, 61.8 at TT, 47.1 at FF (missed; 67.3 at SS before the ECO, run 7) | `make check-clock-skew`, run 10 |
-| port registers near the mean clock arrival | sign-off's window | met | `signoff` clocks, run 10 |
-| clock-pin slew at TT | sign-off's 60 ps | 79.4 ps on 9 of 12,557 clock pins (missed) | `signoff` clocks, run 10 |
-| data slew | sign-off's 0.32 ns | 0.545 ns at SS on one pin, the input of `scan_out[2]`'s port buffer (missed) | `signoff` electrical, run 10 |
-| SLVT cells | 25% at most | 13.8% of 91,924 cells | `make check-slvt-share` on the final netlist, run 10 |
-| flops behind clock gates | 90% at least | 98.9% of 12,557 synthesized flops | `make check-gated-flops` |
-| idle power against full load | 15% at most | 13.3% (4.040 of 30.309 mW standard-cell power, typical corner, final netlist with wires estimated from placement) | `make check-idle-power`, run 10 |
-| layers | M1 to M7 only, grid at most 30% of M7 tracks | stack and grid on M1 to M7; the grid takes 4.87% of M7 tracks | `make check-grid-share`, run 10 |
-| static IR drop, 3 mW per SRAM | 3% per rail | VDD 2.70%, VSS 2.16% (own check); 2.71% and 2.17% in sign-off | `make check-ir-table` and `signoff` ir, run 10 |
-| outline | 1.6:1 at 48% starting utilization | core 281.016 x 176.040 um (1.596:1), 48.00% at floorplan with 912 um2 of scan swap counted | `make check-utilization`, run 10 |
-| standard cells | about 50,000 | 75,413 synthesized, 91,924 in the final database at `H_TAPS` 3 (missed) | run 10 |
-| routing and layout | no router violation, DRC and LVS clean | 0 router violations after the ECO; LVS clean; DRC passes with 0 violations in 111 of the die's 551 windows (35,759 markers of 16 rules that stock blocks break too are not judged) | `signoff` routing, lvs, drc, run 10 |
-| mutants | 85% of 30 and 70% of 20 | 28 of 30 (93.3%) and 20 of 20 | `signoff` mutants, run 10 |
-| coverage | 90% of lines and branches | 99.71% of lines and 99.72% of branches | `signoff` coverage, run 10 |
-| scan | eight chains, full scan | 8 chains of 12,512 flops shift their pattern in exactly their length on the final netlist | `make check-scan-shift`, run 10 |
+| raw-to-ratio latency, worst pair | 18 cycles at most | 17 | `make check-latency`, run 11 |
+| `clk_pix` setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | -41.4 ps on 96 of 26,297 endpoints, TNS -1.447 ns (missed) | `signoff` slack, run 11 |
+| hold | slack >= 0 | -10.6 ps at FF on 17 endpoints, -5.5 ps at TT on 3, -0.04 ps at SS on 1 (missed) | `signoff` slack, run 11 |
+| `clk_cfg` 250 MHz, scan shift 100 MHz | slack >= 0 | setup met at every corner; shift-mode hold misses on the same endpoints as above | `signoff` slack, run 11 |
+| skew within `clk_pix`, SRAM clock pins included | 80 ps at most | 141.2 ps at SS, 96.8 at TT, 72.5 at FF (missed) | `make check-clock-skew`, run 11 |
+| port registers near the mean clock arrival | sign-off's 50 ps window | 70.1 ps at SS on 8 of 117 port registers (missed) | `signoff` clocks, run 11 |
+| clock-pin slew at TT | sign-off's 60 ps | met | `signoff` clocks, run 11 |
+| data slew | sign-off's 0.32 ns | 0.327 ns at SS on 2 pins (missed) | `signoff` electrical, run 11 |
+| SLVT cells | 25% at most | 12.9% of 91,710 cells | `scripts/checks/slvt_share.py` on the final netlist, run 11 |
+| flops behind clock gates | 90% at least | 99.8% of 12,467 synthesized flops | `make check-gated-flops`, run 11 |
+| idle power against full load | 15% at most | 12.4% (3.712 of 29.814 mW standard-cell power, typical corner, final netlist with wires estimated from placement) | `make check-idle-power`, run 11 |
+| layers | M1 to M7 only, grid at most 30% of M7 tracks | stack and grid on M1 to M7; the grid takes 4.88% of M7 tracks | `make check-grid-share`, run 11 |
+| static IR drop, 3 mW per SRAM | 3% per rail | VDD 2.71%, VSS 2.41% (own check); 2.72% in sign-off | `make check-ir-table` and `signoff` ir, run 11 |
+| outline | 1.6:1 at 48% starting utilization | core 280.152 x 175.500 um (1.596:1), 48.00% at floorplan with 905.6 um2 of scan swap counted | `make check-utilization`, run 11 |
+| standard cells | about 50,000 | 74,354 synthesized, 91,710 in the final database at `H_TAPS` 3 (missed) | run 11 |
+| routing and layout | no router violation, DRC and LVS clean | 0 router violations after the ECO; LVS clean; DRC passes with 0 violations (35,951 markers of rules that stock blocks break too are not judged) | `signoff` routing, lvs, drc, run 11 |
+| mutants | 85% of 30 and 70% of 20 | 28 of 30 (93.3%) and 20 of 20 | `signoff` mutants, run 11 |
+| coverage | 90% of lines and branches | 99.71% of lines and 99.72% of branches | `signoff` coverage, run 11 |
+| scan | eight chains, full scan | 8 chains of 12,422 flops shift their pattern in exactly their length on the final netlist, in a run of the check by hand after `make signoff`'s own run of it stopped at its 480 s build limit (missed there) | `make check-scan-shift`, run 11 |
 
 ## RTL freeze
 
-The RTL is frozen at commit d03114f, the last change of `rtl/`, which run 7 implements. Later RTL
-changes need a reason from a report, a review or a failing test. The outline that the floorplan derives from the frozen netlist is:
+RTL freeze was declared at commit d03114f. Three later changes (d6bc857, bdd7663 and cb0f52f)
+retime the luma estimator's sums, the horizontal tap sum and the ratio lane's seed table; their
+reason is the setup misses of run 10's sign-off report, and the bench, coverage, mutants, model
+tests and latency check passed on them. The RTL is frozen again at cb0f52f. Later RTL changes need
+a reason from a report, a review or a failing test. The outline that the floorplan derives from
+the frozen netlist is:
 
 | figure | value |
 |---|---|
-| standard-cell area after the scan swap | 11,105.6 um2 (10,193.5 um2 synthesized and 912.1 um2 from 12,512 scan swaps) |
+| standard-cell area after the scan swap | 10,961.1 um2 (10,055.5 um2 synthesized and 905.6 um2 from 12,422 scan swaps) |
 | macro area | 12,640.3 um2 (nine 16.72 x 84.00 um SRAMs) |
-| core at 48% utilization and 1.6:1 | 281.016 x 176.040 um (49,470.1 um2, 1.596:1, 48.00%) |
-| die, with a 2.16 um margin | 285.336 x 180.360 um |
-| die_area_um2 as signoff reports it | 51,463.2 um2 (runs 7 and 10) |
+| core at 48% utilization and 1.6:1 | 280.152 x 175.500 um (49,166.7 um2, 1.596:1, 48.00%) |
+| die, with a 2.16 um margin | 284.472 x 179.820 um |
+| die_area_um2 as signoff reports it | 51,153.8 um2 (run 11) |
 
 ## What is open
 
-- Setup: -51.2 ps at SS on 14 endpoints after the ECO (the luma estimator's seven-operand sums
-  into `luma_live`, and the ratio lanes' correction stage from `error_3`). Their data cells are
-  all SLVT after the ECO's 78 swaps, so the logic depth must come down. The branch `retime` holds
-  RTL changes for these stages (the luma estimator's center terms summed one stage earlier, the
-  horizontal scaler's tap sum reordered, the ratio lanes' seed table decoded as logic), which took
-  the worst slack after detailed placement from -35.3 to -3.7 ps on 4 threads with the bench,
-  coverage, mutants, model tests and latency check passing. They have not been taken through the
-  clock tree, routing or sign-off, so they are not merged.
-- Hold: -3.4 ps at FF on 3 endpoints after the ECO. The ECO places its hold buffers on the wires
-  before it routes every net again, and the new wires move endpoints by a few ps.
-- Data slew: the input of `scan_out[2]`'s port buffer reads 0.545 ns at SS. The buffer stands at
-  the port, and its register `u_ctrl.x_part_q[61]` is across the die.
-- Clock-pin slew at TT: 9 pins over 60 ps (worst 79.4 ps) behind three leaf buffers, two of them
-  among the seven whose nets the ECO split once.
-- Clock skew: 94.8 ps at SS against 80 after the ECO (67.3 before it, run 7). The ECO split seven
-  clock nets and routed every clock net again; which of the two moved the arrivals has not been
-  measured.
-- An unbroken `make signoff` from an empty build folder to the verdict is still to be shown. Run 8
-  ran it through detailed routing and reproduced run 7 exactly, and run 10 ran the ECO, the views,
-  the sign-off command and the project's checks from the same kind of folder, in separate steps.
+- Setup: -41.4 ps at SS on 96 endpoints after run 11's ECO (the horizontal scaler's accumulator,
+  the luma estimator's window behind its shift select, the ratio lanes). The flow repaired setup
+  only on placement estimates; run 12 repairs it on the global routes as well.
+- Hold: -10.6 ps at FF on 17 endpoints, mostly scan inputs, after the ECO's full reroute. The ECO
+  plans its hold buffers with estimated wires for the new nets and then routes every net again,
+  which moved endpoints by up to 16 ps; a hold margin that covers that, or a second hold round on
+  the rerouted database, is needed.
+- Data slew: 0.327 ns on two pins against 0.32, left within the ECO's 10% margin before its reroute.
+- The clock tree's spread: after the balancing (504.9 to 536.6 ps at SS), legalisation scattered
+  two chains of padding buffers over 32 to 37 um, and their registers arrive up to about 80 ps
+  late. That fails the port-register skew window (70.1 ps against 50) and the project's skew check
+  (141.2 ps against 80). The padding must be placed where legalisation leaves it in place, and the
+  spread checked after legalisation. The padding nets were also routed as signal nets (a name
+  pattern that matched none of them, repaired in commit 421d587, not yet run).
+- Scan shift through the chains: `make signoff`'s own run of the scan shift check stopped at its 480 s build limit in run 11, beside another run; run by hand on the same database afterwards, it passed. The limit is now 1,200 s (commit 89c710e).
+- An unbroken `make signoff` at one commit from an empty folder to the verdict: run 11's checkout
+  moved before its ECO stage; run 12 runs at one commit.
 - The clock tree is deep (about 500 ps mean arrival at SS), so 5% derating costs about 40 ps of
-  hold on paths whose clocks part near the root; hold repair placed 10,798 buffers. A shallower
-  tree, with the tree builder's own delay buffers removed, is the next change there.
-- Idle power is 13.3% of full load, near the 15% limit.
-- Standard cells: 91,924 in the final database against about 50,000 with `H_TAPS` at its
-  smallest allowed value (missed; the cause is recorded in run 1).
+  hold on paths whose clocks part near the root. A shallower tree, with the tree builder's own
+  delay buffers removed, is the next change there.
+- Standard cells: 91,710 in the final database against about 50,000 with `H_TAPS` at its
+  smallest allowed value (missed; the cause is recorded in run 1). Run 12's scan order removes
+  about 6,000 hold buffers.
 - Two mutants of the current draw survive the bench; they and one of an earlier draw are argued
   equivalent in the specification, Verification.
 - The constraints set no clock-path slew limit, so the clock-slew check of the specification is
