@@ -157,6 +157,6 @@ What this run decided
 - The clock tree must be legalised without scattering its padding chains, and its spread checked
   after legalisation.
 
-Not done in this run: a layout picture. ``scripts/layout_picture.py`` renders run 11's final DEF
-with one layer as a solid fill over the whole core, which hides the rest; the cause was not looked
-into, and the README keeps run 10's picture.
+Layout picture: ``scripts/layout_picture.py`` drew every layer of the DEF, and on run 11's the
+implant layers and the cells' outlines covered the whole core. It now shows the routing layers and
+the SRAMs' obstructions only, and ``doc/routed.png`` is run 11's final DEF drawn so.

@@ -36,6 +36,32 @@ def main():
     view.set_config("grid-visible", "false")
     view.load_layout(args.def_file, options, True)
     view.max_hier()
+
+    # Show the routing layers and the macros' obstructions only
+    # With KLayout's default properties every layer is drawn, and the implant layers that cover
+    # the whole core (LVTN, RVTN and the rest) and the cells' outlines hide the wires; which of
+    # them lands on top depends on the order of the layers in the DEF (run 11's picture showed
+    # one solid fill).
+    shown = {
+        (18, 3): "#9e9e9e",  # M4 obstructions: the SRAMs
+        (14, 0): "#7fb8e6",  # M2
+        (16, 0): "#8ccf7e",  # M3
+        (18, 0): "#f2b04c",  # M4
+        (20, 0): "#b07fd9",  # M5
+        (22, 0): "#c98a5a",  # M6
+        (24, 0): "#d93a3a",  # M7
+    }
+    layers = view.begin_layers()
+    while not layers.at_end():
+        props = layers.current().dup()
+        key = (props.source_layer, props.source_datatype)
+        props.visible = key in shown
+        if key in shown:
+            props.fill_color = int(shown[key][1:], 16)
+            props.frame_color = int(shown[key][1:], 16)
+            props.dither_pattern = 1 if key == (18, 3) else 0
+        view.set_layer_properties(layers, props)
+        layers.next()
     view.zoom_fit()
 
     # Keep the die's aspect ratio

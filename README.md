@@ -8,13 +8,14 @@ back in at every output site. Six cameras share the block one frame at a time, e
 context selected by the tag on the frame's first beat. The block is one flat level on ASAP7 with
 the stack cut to M1 to M7, clocked at 1.0 GHz, with nine 256x128 SRAMs.
 
-![Routed layout, run 10](doc/routed.png)
+![Routed layout, run 11](doc/routed.png)
 
-The picture (`scripts/layout_picture.py`, which `make picture` runs on the final DEF) shows run 10
-after the ECO: the nine macros in one row along the south edge in data-flow order (raw 0 to 3,
-luma 0 to 2, ratio 0 and 1, west to east), the logic band above them, and the M7 supply straps
-over everything. Rendered the same way, run 11's DEF shows one layer as a solid fill over the
-whole core, which hides the rest; the cause is not yet found, so the picture is not renewed.
+The picture (`scripts/layout_picture.py`, which `make picture` runs on the final DEF) shows run 11
+after the ECO with the routing layers only: M2 blue, M3 green, M4 orange, M5 purple, M6 brown and
+M7 red, where the vertical red lines are the M7 supply straps. The nine SRAMs stand in one row
+along the south edge in data-flow order (raw 0 to 3, luma 0 to 2, ratio 0 and 1, west to east),
+under the logic band; their own obstructions are outlined in grey. Earlier pictures drew every
+layer, so the implant layers and the cells' outlines covered the wires.
 
 ## Status
 
