@@ -140,3 +140,14 @@ standard cells without fill, taps and decap.
      - 91,710
      - 12,750
      - Run 11: the retimed RTL and the repaired ECO, from an empty build folder
+   * - 12
+     - d512f37
+     - make signoff from an empty folder; stopped in the ECO by the out-of-memory killer, ECO running again
+     - -37.5 at global route; -1.5 planned in the ECO before its routing
+     - -1.1 at global route
+     - +4.3 ps at FF after the tree's repair (placement estimates)
+     - 0
+     - 0 router violations before the ECO
+     - not counted yet
+     - not counted yet
+     - Run 12: scan chains by clock leaf, setup repair on the global routes, an unbroken make signoff

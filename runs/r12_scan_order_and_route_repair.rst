@@ -1,0 +1,83 @@
+Run 12: scan chains by clock leaf, setup repair on the global routes, an unbroken make signoff
+==============================================================================================
+
+``make signoff THREADS=8`` from an empty build folder (``/var/cache`` behind the ``build`` link)
+at commit d512f37, with no change of the checkout. It stopped in the ECO stage: 21 minutes into
+the ECO's detailed routing, the kernel's out-of-memory killer ended the ECO's OpenROAD process
+(21.4 GB resident), while run 11's sign-off command and checks were running beside it on the same
+47 GB. The ECO then ran again from the same build folder with ``make views THREADS=8`` (the
+stamps left every earlier stage in place), and its decisions before routing repeated those of the
+stopped attempt line for line.
+Against run 11 it adds the scan chains ordered leaf by leaf on the clock tree before the tree's
+timing repair (``flow/scan_order.tcl``), a setup repair on the global routes with the changed
+cells placed and their nets routed again incrementally, and stamps that hash the checkout's files
+by their path inside it. Run 11 ran beside it for most of the time, so the stage times below are
+longer than on an idle machine; from the middle of detailed routing on, this run's processes had
+a lower priority than run 11's.
+
+Stages to detailed routing
+--------------------------
+
+.. code-block:: text
+
+   == synth took 293 s             == cts took 829 s
+   == floorplan took 8 s           == cts_repair took 384 s
+   == power_grid took 155 s        == global_route took 533 s
+   == global_place took 125 s      == detail_route took 6105 s
+   == scan_stitch took 20 s        == extract_routed took 76 s
+   == detail_place took 313 s
+
+   scan_order:    neighbours on different clock leaves 8,682 before and 1,949 after
+   cts_repair:    setup WNS -45.7 ps at SS; hold WNS +4.3 ps at FF, +11.0 ps at SS; 4,629 hold buffers
+   global_route:  setup WNS -81.3 ps before the repair, -37.5 ps (TNS -1.1 ns) after it; no overflow
+   detail_route:  23,387  3,585  2,397  61  10  10  0 violations
+
+The tree and its repair are run 11's (the same netlist, placement and tree), and with the chains
+ordered by leaf the repair placed 4,629 hold buffers instead of 10,838 and met hold at both
+corners on placement estimates. On the global routes, hold at SS read -63.0 ps on the raw
+store's word registers, which take the SRAMs' read data: the macro's clock-to-output is the
+same 196 ps at every corner, and the registers' clock reaches them through a clock gate and
+four padding buffers about 280 ps after the macro's clock at SS. The ECO buffers those inputs.
+
+ECO
+---
+
+.. code-block:: text
+
+   eco_before: setup WNS -34.0 ps, TNS -0.1 ns at SS
+   eco_before: hold WNS -19.0 ps, TNS -0.0 ns at FF, WNS -47.0 ps at SS
+   eco_before: 172 pins over their slew limit
+   eco: 5 tie cells added beside macros
+   eco: 72 port buffers, 9 repeaters on outputs
+   eco: swap round 1, 15 endpoints miss setup, 80 cells to SLVT
+   eco_after_swap: setup WNS -1.5 ps, TNS -0.0 ns at SS
+   eco: 917 endpoints within 10 ps of missing hold
+   eco: 1849 hold buffers inserted, 1 endpoints left
+   eco_after_hold: hold WNS 9.5 ps at FF, WNS 10.1 ps at SS
+   eco: 4 clock drivers slow at TT, 4 split with 8 copies
+   eco: 2013 cells changed or added
+   eco: 87824 nets to route again
+
+The ECO's detailed routing was running when this record was written; its result, the views and
+the sign-off of this run are not in it.
+
+Padding chains
+--------------
+
+The tree is run 11's, with the same spread after legalisation (482.7 to 615.6 ps at SS against
+504.9 to 536.6 ps after the balancing). In ``build/cts/tree.odb`` one chain of four padding buffers
+in front of the clock gate ``_132090_`` (at x 28.7 um, y 43.7 um) has three buffers within 1 um of
+the gate and the third, ``clkpad_6432190``, at x 66.0 um in the same row; a second chain has one
+buffer 16 um right of and 16 um below the other three. Every other padding net spans under 5 um.
+The balancing inserts all buffers of a chain at one point, the first load pin, and the tree's
+final legalisation moved these two far from it.
+
+What this run decided, so far
+-----------------------------
+
+- Ordering the chains by clock leaf is a large gain: 6,209 fewer hold buffers, and hold met on
+  placement estimates after the tree's repair.
+- The setup repair on the global routes takes 44 ps at SS (-81.3 to -37.5 ps) for 211 buffers
+  and 1,153 swaps, and with the ECO's swaps setup came to -1.5 ps before the ECO's routing.
+- With this flow, the open setup and clock items come down to the ECO's reroute and the tree's
+  padding placement.
