@@ -48,8 +48,10 @@ skew check 141.2 ps against 80).
 
 Run 12 (commit d512f37) adds the scan chains ordered leaf by leaf on the clock tree, which cut the
 tree's hold buffers from 10,838 to 4,629, and a setup repair on the global routes (-81.3 to
--37.5 ps); its ECO planned -1.5 ps of setup before routing. It runs `make signoff` from an empty
-folder at one commit, and its results are not in this README yet.
+-37.5 ps); its ECO planned -1.5 ps of setup before routing. Its `make signoff` from an empty
+folder at one commit stopped in the ECO stage, when the out-of-memory killer ended the ECO beside
+run 11's sign-off run; the ECO runs again in the same folder, and its results are not in this
+README.
 
 Figures below come from run 11, unless a row names another source. Each run is recorded in the run
 table (runs, Runs).
@@ -112,8 +114,10 @@ the frozen netlist is:
   spread checked after legalisation. The padding nets were also routed as signal nets (a name
   pattern that matched none of them, repaired in commit 421d587, not yet run).
 - Scan shift through the chains: `make signoff`'s own run of the scan shift check stopped at its 480 s build limit in run 11, beside another run; run by hand on the same database afterwards, it passed. The limit is now 1,200 s (commit 89c710e).
-- An unbroken `make signoff` at one commit from an empty folder to the verdict: run 11's checkout
-  moved before its ECO stage; run 12 runs at one commit.
+- An unbroken `make signoff` at one commit from an empty folder to the verdict: run 11 ran
+  without a stop, but its checkout moved before its ECO stage; run 12, at one commit, was stopped
+  in its ECO by the out-of-memory killer while another run shared the machine. A run alone on the
+  machine is needed (the ECO's routing holds about 21 GB).
 - The clock tree is deep (about 500 ps mean arrival at SS), so 5% derating costs about 40 ps of
   hold on paths whose clocks part near the root. A shallower tree, with the tree builder's own
   delay buffers removed, is the next change there.
