@@ -142,12 +142,12 @@ standard cells without fill, taps and decap.
      - Run 11: the retimed RTL and the repaired ECO, from an empty build folder
    * - 12
      - d512f37
-     - make signoff from an empty folder; stopped in the ECO by the out-of-memory killer, ECO running again
-     - -37.5 at global route; -1.5 planned in the ECO before its routing
-     - -1.1 at global route
-     - +4.3 ps at FF after the tree's repair (placement estimates)
+     - make signoff from an empty folder; stopped in the ECO by the out-of-memory killer; ECO run again
+     - -54.8 after the ECO (-37.5 at global route, -1.5 planned in the ECO before its routing)
+     - -0.4
+     - -4.8 ps at FF after the ECO
      - 0
-     - 0 router violations before the ECO
-     - not counted yet
-     - not counted yet
+     - 0 router violations after the ECO
+     - not counted
+     - not counted
      - Run 12: scan chains by clock leaf, setup repair on the global routes, an unbroken make signoff

@@ -58,8 +58,22 @@ ECO
    eco: 2013 cells changed or added
    eco: 87824 nets to route again
 
-The ECO's detailed routing was running when this record was written; its result, the views and
-the sign-off of this run are not in it.
+The second attempt's routing went 23,740, 3,769, 2,365, 91, 4, 3, 3 and 0 violations, and the stage
+took 6,101 s:
+
+.. code-block:: text
+
+   eco: 0 violations after routing
+   eco: 0 antenna violations
+   eco_after: setup WNS -54.8 ps, TNS -0.4 ns at SS
+   eco_after: hold WNS -4.8 ps, TNS -0.0 ns at FF, WNS 4.3 ps at SS
+   eco_after: 0 pins over their slew limit
+
+Setup came out 53 ps worse than the ECO planned before its routing (-1.5 ps), where run 11's came
+out 0.9 ps worse; which paths moved, and why, was not read before this record was written. Hold
+came out 14 ps worse at FF than planned (+9.5 to -4.8 ps), as in run 11, and no pin is over its
+slew limit. The views and a sign-off run of this database were not finished when this record was
+written.
 
 Padding chains
 --------------
@@ -72,12 +86,13 @@ buffer 16 um right of and 16 um below the other three. Every other padding net s
 The balancing inserts all buffers of a chain at one point, the first load pin, and the tree's
 final legalisation moved these two far from it.
 
-What this run decided, so far
------------------------------
+What this run decided
+---------------------
 
 - Ordering the chains by clock leaf is a large gain: 6,209 fewer hold buffers, and hold met on
   placement estimates after the tree's repair.
 - The setup repair on the global routes takes 44 ps at SS (-81.3 to -37.5 ps) for 211 buffers
   and 1,153 swaps, and with the ECO's swaps setup came to -1.5 ps before the ECO's routing.
-- With this flow, the open setup and clock items come down to the ECO's reroute and the tree's
-  padding placement.
+- The ECO's full reroute decides the result: it took setup from -1.5 to -54.8 ps here and hold
+  from +9.5 to -4.8 ps at FF. The next step is to read the paths that moved, and to keep the
+  routed wires of the nets that the ECO does not change.

@@ -50,8 +50,9 @@ Run 12 (commit d512f37) adds the scan chains ordered leaf by leaf on the clock t
 tree's hold buffers from 10,838 to 4,629, and a setup repair on the global routes (-81.3 to
 -37.5 ps); its ECO planned -1.5 ps of setup before routing. Its `make signoff` from an empty
 folder at one commit stopped in the ECO stage, when the out-of-memory killer ended the ECO beside
-run 11's sign-off run; the ECO runs again in the same folder, and its results are not in this
-README.
+run 11's sign-off run. Run again in the same folder, the ECO routed clean but read -54.8 ps of
+setup and -4.8 ps of hold at FF after its full reroute, with no pin over its slew limit; which
+paths its reroute moved by 53 ps has not been read, and this database has not been signed off.
 
 Figures below come from run 11, unless a row names another source. Each run is recorded in the run
 table (runs, Runs).
