@@ -70,7 +70,13 @@ took 6,101 s:
    eco_after: 0 pins over their slew limit
 
 Setup came out 53 ps worse than the ECO planned before its routing (-1.5 ps), where run 11's came
-out 0.9 ps worse; which paths moved, and why, was not read before this record was written. Hold
+out 0.9 ps worse. A timing session on the ECO's database with its extracted wires (both corners
+from ``eco_after.spef``) reads the same -54.8 ps, and all 13 endpoints under -10 ps are the luma
+estimator's window registers (``u_luma_est.win_rows[22]`` at -54.8 ps, ``win_rows[113]`` to
+``[119]`` at -14.8 to -34.3 ps, ``win_rows[1]``, ``[2]``, ``[6]``, ``[19]``, ``[21]``, ``[30]``),
+each from one of the unnamed registers ``_132241_`` to ``_132249_``, which drive the window's
+select across many registers. Run 11's worst endpoint before its ECO was the same kind of path
+(``win_rows[43]``, -64.7 ps). Why the reroute lengthened these nets was not read. Hold
 came out 14 ps worse at FF than planned (+9.5 to -4.8 ps), as in run 11, and no pin is over its
 slew limit. The views and a sign-off run of this database were not finished when this record was
 written.
@@ -93,6 +99,7 @@ What this run decided
   placement estimates after the tree's repair.
 - The setup repair on the global routes takes 44 ps at SS (-81.3 to -37.5 ps) for 211 buffers
   and 1,153 swaps, and with the ECO's swaps setup came to -1.5 ps before the ECO's routing.
-- The ECO's full reroute decides the result: it took setup from -1.5 to -54.8 ps here and hold
-  from +9.5 to -4.8 ps at FF. The next step is to read the paths that moved, and to keep the
-  routed wires of the nets that the ECO does not change.
+- The ECO's full reroute decides the result: it took setup from -1.5 to -54.8 ps here, all on the
+  luma estimator's window select, and hold from +9.5 to -4.8 ps at FF. The window select's fanout
+  is the next RTL reason (runs 11 and 12), and the ECO should keep the routed wires of the nets
+  that it does not change.

@@ -51,8 +51,9 @@ tree's hold buffers from 10,838 to 4,629, and a setup repair on the global route
 -37.5 ps); its ECO planned -1.5 ps of setup before routing. Its `make signoff` from an empty
 folder at one commit stopped in the ECO stage, when the out-of-memory killer ended the ECO beside
 run 11's sign-off run. Run again in the same folder, the ECO routed clean but read -54.8 ps of
-setup and -4.8 ps of hold at FF after its full reroute, with no pin over its slew limit; which
-paths its reroute moved by 53 ps has not been read, and this database has not been signed off.
+setup and -4.8 ps of hold at FF after its full reroute, with no pin over its slew limit. The endpoints that its reroute
+moved are the luma estimator's window registers behind their shared select registers (the same
+kind of path as run 11's worst before its ECO); this database has not been signed off.
 
 Figures below come from run 11, unless a row names another source. Each run is recorded in the run
 table (runs, Runs).
@@ -102,7 +103,9 @@ the frozen netlist is:
 
 - Setup: -41.4 ps at SS on 96 endpoints after run 11's ECO (the horizontal scaler's accumulator,
   the luma estimator's window behind its shift select, the ratio lanes). The flow repaired setup
-  only on placement estimates; run 12 repairs it on the global routes as well.
+  only on placement estimates; run 12 repairs it on the global routes as well and came to -1.5 ps
+  before its ECO's routing, but -54.8 ps after it, all on the window registers behind their
+  shared select registers, whose fanout is the next change to weigh.
 - Hold: -10.6 ps at FF on 17 endpoints, mostly scan inputs, after the ECO's full reroute. The ECO
   plans its hold buffers with estimated wires for the new nets and then routes every net again,
   which moved endpoints by up to 16 ps; a hold margin that covers that, or a second hold round on
