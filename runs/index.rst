@@ -148,6 +148,6 @@ standard cells without fill, taps and decap.
      - -4.8 ps at FF after the ECO
      - 0
      - 0 router violations after the ECO
-     - not counted
+     - 86,588
      - not counted
      - Run 12: scan chains by clock leaf, setup repair on the global routes, an unbroken make signoff

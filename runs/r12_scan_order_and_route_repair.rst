@@ -78,8 +78,13 @@ each from one of the unnamed registers ``_132241_`` to ``_132249_``, which drive
 select across many registers. Run 11's worst endpoint before its ECO was the same kind of path
 (``win_rows[43]``, -64.7 ps). Why the reroute lengthened these nets was not read. Hold
 came out 14 ps worse at FF than planned (+9.5 to -4.8 ps), as in run 11, and no pin is over its
-slew limit. The views and a sign-off run of this database were not finished when this record was
-written.
+slew limit. The views then took about 14 minutes. On the final database, ``make check-clock-skew`` reads
+195.0 ps at SS (137.3 at TT, 105.1 at FF), from ``u_raw_store.u_raw_sram0.u_macro/clk`` at
+427.5 ps to ``u_raw_store.word_held[1][69]`` at 622.6 ps, the raw store's word registers behind
+the scattered padding chains, and the final netlist holds 86,588 cells, 14.7% of them SLVT
+(``scripts/checks/slvt_share.py``), 5,122 fewer than run 11's. A sign-off run of this database was
+started with ``--only slack,clocks,electrical`` and had not ended when this record was written;
+no whole sign-off run judged it.
 
 Padding chains
 --------------

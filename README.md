@@ -53,7 +53,9 @@ folder at one commit stopped in the ECO stage, when the out-of-memory killer end
 run 11's sign-off run. Run again in the same folder, the ECO routed clean but read -54.8 ps of
 setup and -4.8 ps of hold at FF after its full reroute, with no pin over its slew limit. The endpoints that its reroute
 moved are the luma estimator's window registers behind their shared select registers (the same
-kind of path as run 11's worst before its ECO); this database has not been signed off.
+kind of path as run 11's worst before its ECO). Its final netlist holds 86,588 cells (5,122
+fewer than run 11's, 14.7% SLVT), and its clock skew reads 195.0 ps at SS, again from the raw
+store's word registers behind the scattered padding chains. No whole sign-off run has judged it.
 
 Figures below come from run 11, unless a row names another source. Each run is recorded in the run
 table (runs, Runs).
