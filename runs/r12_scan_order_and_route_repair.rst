@@ -82,9 +82,21 @@ slew limit. The views then took about 14 minutes. On the final database, ``make 
 195.0 ps at SS (137.3 at TT, 105.1 at FF), from ``u_raw_store.u_raw_sram0.u_macro/clk`` at
 427.5 ps to ``u_raw_store.word_held[1][69]`` at 622.6 ps, the raw store's word registers behind
 the scattered padding chains, and the final netlist holds 86,588 cells, 14.7% of them SLVT
-(``scripts/checks/slvt_share.py``), 5,122 fewer than run 11's. A sign-off run of this database was
-started with ``--only slack,clocks,electrical`` and had not ended when this record was written;
-no whole sign-off run judged it.
+(``scripts/checks/slvt_share.py``), 5,122 fewer than run 11's. A sign-off run of this database with
+``--only slack,clocks,electrical`` (its own ``--out``) gave, before its clocks check had ended:
+
+.. code-block:: text
+
+   FAIL  electrical  13 of 14 items passed: every slew item passed; the one failure is that nothing
+                     fails under the pending row rainstorm_bsc:electrical, which run 10 wrote
+   OPEN  slack       setup/func/SS: -0.054791 ns, _132242_/QN to u_luma_est.win_rows[22]$_DFF_P_/D;
+                     33 of 26297 endpoints miss, by 0.3907 ns in all
+                     hold/func/FF: -0.004792 ns, u_pix_out.read_ptr[3]$_DFF_P_/QN to _132238_/D; 8 endpoints
+                     hold/func/TT: -0.000978 ns, u_cfg_cdc.answer_q$_DFF_P_/QN to u_cfg_cdc.request_seen$_DFF_P_/SI; 1 endpoint
+                     the same in shift mode
+
+So the data slew is closed on this database, and setup and hold are open. No whole sign-off run
+judged it; its clocks check was still running when this record was written.
 
 Padding chains
 --------------

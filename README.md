@@ -55,7 +55,9 @@ setup and -4.8 ps of hold at FF after its full reroute, with no pin over its sle
 moved are the luma estimator's window registers behind their shared select registers (the same
 kind of path as run 11's worst before its ECO). Its final netlist holds 86,588 cells (5,122
 fewer than run 11's, 14.7% SLVT), and its clock skew reads 195.0 ps at SS, again from the raw
-store's word registers behind the scattered padding chains. No whole sign-off run has judged it.
+store's word registers behind the scattered padding chains. A sign-off run of it with `--only slack,clocks,electrical` found every slew item passed (data
+slew closed), setup -54.8 ps on 33 endpoints and hold -4.8 ps at FF on 8; no whole sign-off run
+has judged it.
 
 Figures below come from run 11, unless a row names another source. Each run is recorded in the run
 table (runs, Runs).
