@@ -81,3 +81,10 @@ fakeram_256x128 = 3.0
 [[goal]]
 figure = "bench_input_pixels_per_cycle"
 min = 2.0
+
+# outline fixed at RTL freeze: 1.6:1 at 48% starting utilization on the frozen netlist
+# (core about 49,170 um2, die 51,154 um2 as first measured; the band allows a row pair of rounding)
+[[goal]]
+figure = "die_area_um2"
+min = 50900.0
+max = 51160.0
