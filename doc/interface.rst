@@ -188,10 +188,14 @@ Frames
 ======
 
 A frame starts with a beat whose ``pix_in_sof`` is 1, and ``pix_in_cam`` is read on that beat only.
-The start-of-frame beat is taken only when every beat of the previous frame has left the pipeline
-into the output queue, and ``pix_in_ready`` stays low for it until then. When it is taken, the
-context of its camera is copied into the active set, a pending coefficient commit is applied, and
-the beat becomes beat 0 of row 0. A frame uses this copy to its end.
+The block accepts a start-of-frame beat only when every beat of the previous frame has left the
+pipeline into the output queue, and ``pix_in_ready`` stays low for it until then. The beat then
+waits in the input buffer until the output queue has at least three free entries. With
+``pix_out_ready`` high that is the cycle after the beat crosses the port, and while the sink holds
+the queue fuller it is later. The cycle in which the beat leaves the input buffer is the frame
+start. At the frame start the context of the beat's camera is copied into the active set, a
+pending coefficient commit is applied, and the beat becomes beat 0 of row 0. A frame uses this
+copy to its end.
 
 Each line has ``W/2`` beats, and its last beat carries ``pix_in_eol``. Row ``r`` is complete at its
 ``W/2``-th beat, and the frame's input is complete after ``H`` rows. The block then runs its flush
@@ -211,7 +215,7 @@ A frame that breaks these rules is handled as follows. Flags stay set until you 
    * - Case
      - Outcome
      - Flag
-   * - Tag 6 or 7, or the camera's context is disabled when the start-of-frame beat is taken
+   * - Tag 6 or 7, or the camera's context is disabled at the frame start
      - The frame is dropped. The start-of-frame beat and every beat up to the next start-of-frame
        beat are taken and discarded, and the dropped count increments. A pending commit is still
        applied. Nothing is sent.
@@ -260,7 +264,7 @@ ignore writes without setting a flag. Bits not listed read as 0.
    * - 0x00
      - STATUS
      - RO
-     - 0x80 (``H_TAPS`` = 4)
+     - 0x60 (``H_TAPS`` = 3)
      - state of the frame and commit
    * - 0x01
      - FLAGS
@@ -305,14 +309,14 @@ STATUS, COUNT and COMMIT
      - Content
    * - STATUS
      - 0
-     - frame active: set when a start-of-frame beat of an enabled camera is taken, cleared when
-       that frame's last output beat has been issued to the output queue
+     - frame active: set at the frame start of an enabled camera, cleared when that frame's last
+       output beat has been issued to the output queue
    * -
      - 1
      - commit pending, the same as COMMIT bit 0
    * -
      - 4:2
-     - tag of the last start-of-frame beat taken, dropped frames included
+     - tag of the last frame start, dropped frames included
    * -
      - 7:5
      - ``H_TAPS``
@@ -428,8 +432,8 @@ Coefficients
 The vertical table has 16 phases of 4 taps and the horizontal table 16 phases of ``H_TAPS`` taps,
 shared by all cameras. Each coefficient is 10-bit signed in bits 9:0, with 256 as unity. Writes go
 to a pending copy, and reads return the pending copy zero-extended (-16 reads as 0x3F0). A write
-of 1 to COMMIT makes a commit pending. The next start-of-frame beat taken, dropped or not, copies
-the pending tables into the active tables and clears the pending commit. From the COMMIT write
+of 1 to COMMIT makes a commit pending. The next frame start, dropped frame or not, copies the
+pending tables into the active tables and clears the pending commit. From the COMMIT write
 until then, coefficient writes are ignored and set ``COEF_LOCKED``. A frame therefore always uses
 one whole table. After reset both copies hold the bilinear tables of the specification, Algorithm.
 
@@ -437,10 +441,18 @@ Requests that meet
 ==================
 
 The block performs one register transfer at a time, so register accesses are ordered as your host
-issues them. The table gives the outcome wherever a register access meets the stream or another
-request on the same state. The cases within the stream alone (tags 6 and 7, disabled cameras,
-short and long lines, early start of frame, too few rows and stray beats) are in the table under
-Frames.
+issues them. Each access is performed in one ``clk_pix`` cycle between ``cfg_req`` and ``cfg_ack``,
+called the access cycle below. The ports do not show which cycle that is. Accesses are at least
+eight ``clk_pix`` cycles apart while ``clk_cfg`` is no faster than ``clk_pix``, so an access never
+meets the range check of the access before it. The cases within the stream alone (tags 6 and 7,
+disabled cameras, short and long lines, early start of frame, too few rows and stray beats) are in
+the table under Frames.
+
+Registers and frames
+--------------------
+
+You can see a frame start in STATUS (bit 0 for an enabled camera, bits 4:2 for every frame) and,
+for a dropped frame, in COUNT bits 31:16.
 
 .. list-table::
    :header-rows: 1
@@ -449,44 +461,93 @@ Frames.
    * - Case
      - Outcome
    * - Read of STATUS, FLAGS or COUNT while frames run
-     - The value is taken in one ``clk_pix`` cycle between the request and ``cfg_ack``. A frame
-       event in that window may or may not be included, and the order is free.
-   * - Context write or COMMIT write against a start-of-frame beat
-     - A write acknowledged before the start-of-frame beat is offered applies to that frame. A write
-       requested after the beat is taken applies from the next frame. Between the two the order is
-       free. If the write and the beat fall in the same ``clk_pix`` cycle, the frame takes the state
-       from before the write.
-   * - Enable of the camera whose start-of-frame beat is waiting
-     - As the row above. If the beat is taken first, the frame is dropped.
+     - The value is sampled in one ``clk_pix`` cycle between the request and ``cfg_ack``. An event
+       in that window may or may not be included, and the order is free.
+   * - Register write as a frame starts (context write or disable, COMMIT write)
+     - A write performed before the frame-start cycle applies to that frame. A write performed in
+       the frame-start cycle or later applies from the next frame. Seen from the ports, a write
+       acknowledged before the start-of-frame beat crosses ``pix_in`` applies to that frame, a write
+       requested after the frame start applies from the next one, and between the two the order is
+       free.
+   * - Enable of a camera as its frame starts
+     - The enable takes effect in the fourth ``clk_pix`` cycle after its access cycle, when the
+       range check ends. A frame start in the access cycle or in the three cycles after it finds the
+       camera disabled, and the frame is dropped. Seen from the ports the order is free unless
+       ``cfg_ack`` came before the start-of-frame beat crossed ``pix_in``.
    * - Disable of a camera whose frame is in flight
      - The context is disabled at once. The frame in flight runs to its end with its own copy, and
-       the camera's next frame is dropped.
+       the camera's next frame is dropped. A disable performed in the frame-start cycle leaves that
+       frame running on the context from before the write, CFA included.
    * - Write to an enabled context during its frame
      - Ignored, ``CTX_LOCKED`` is set, and no frame is affected.
    * - Context enable and commit
      - They act on separate state, and the order between them is free. Each applies from the next
-       start-of-frame beat taken after it.
-   * - Coefficient write and commit
-     - Writes performed before the COMMIT write are in the pending table and are swapped in.
-       Writes from the COMMIT write until the swap are refused with ``COEF_LOCKED`` and leave the
-       pending table unchanged.
-   * - Coefficient write in the cycle of the start-of-frame beat that applies the commit
-     - Refused with ``COEF_LOCKED``, because the commit is still pending in that cycle. Seen from
-       the ports the order is free, so read COMMIT or FLAGS to know.
-   * - COMMIT write in the cycle of a start-of-frame beat
+       frame start after it.
+   * - FLAGS clear and a flag event in the same cycle
+     - The flag stays set.
+
+Coefficients and commit
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - Coefficient write before the COMMIT write
+     - The write is in the pending table and is swapped in at the next frame start.
+   * - Coefficient write while a commit waits
+     - Refused with ``COEF_LOCKED``, and the pending table is unchanged. This holds from the COMMIT
+       write's access cycle up to and including the frame-start cycle that applies the commit. Seen
+       from the ports the order against the frame start is free, so read COMMIT bit 0 or FLAGS bit 6
+       to know whether the write was taken.
+   * - Coefficient write in the cycle after the frame start that applied a commit
+     - Taken into the pending table only. The active tables are copied in that cycle from the
+       pending tables as they stood before the write, so the frame never sees it.
+   * - COMMIT write in the frame-start cycle
      - The commit stays pending for the next frame. A commit that was already pending is applied
-       by this beat.
+       by this frame start.
    * - COMMIT write while a commit is pending
      - The commit stays pending. No flag is set.
    * - Commit during a frame
      - The frame keeps the tables it started with. STATUS bit 1 and COMMIT bit 0 read 1 until the
-       next start-of-frame beat taken, dropped frames included.
+       next frame start, dropped frames included.
    * - Coefficient read while a commit is pending
      - Returns the pending value, which is the value that the next frame will use.
-   * - FLAGS clear and a flag event in the same cycle
-     - The flag stays set.
-   * - Register request during a pixel reset
-     - Held and served after the reset ends, on the reset state (see Resets).
+
+Line stores
+-----------
+
+Each line store macro has a single port, so a read and a write cannot both be performed in one
+cycle. The stores are not visible at the ports, but their outcome is fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Store
+     - Read and write in one cycle
+   * - raw
+     - Never happens. Reads are issued on the fourth beat of a word, the write of the live row
+       follows one cycle later, and the next read is four beats after that. The store has no
+       arbitration, and an assertion in the RTL checks in every simulation that the two never meet.
+   * - luma
+     - Happens at a line turn when the next line starts three cycles after the last beat, because
+       the last beat's slot is one cycle late. The read wins and
+       returns the word as stored before the write. The write waits one cycle in the pending-write
+       register. Writes are at least four cycles apart, so no write waits longer or is lost.
+   * - ratio
+     - Never happens. Reads and writes both belong to odd quad columns, one pipeline stage apart,
+       and two consecutive beats never both have odd columns. The store has no arbitration, and an
+       assertion in the RTL checks in every simulation that the two never meet.
+
+Register requests and resets
+----------------------------
+
+A register request raised during a pixel reset is held and served after the reset ends, on the
+reset state. The outcome of each reset alone in each phase of a register transfer is given under
+Resets.
 
 Register port
 =============
@@ -555,6 +616,11 @@ running, which is 32 ns at the functional frequencies. This length covers the tw
 synchronizer, the clock-gate latches that must pass the reset, and the two-flop handshake
 synchronizer on the other side, which must see a dropped request or answer before the reset ends.
 
+At power-up both resets must be low together for that length, with both clocks running, because
+the handshake registers of the crossing have no reset of their own and each reset clears only its
+own side. You can then release them in either order. From then on either reset can be asserted
+alone with the outcomes below. While the chains shift in scan mode both resets are held high.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 40 22 24
@@ -566,14 +632,16 @@ synchronizer on the other side, which must see a dropped request or answer befor
    * - ``rst_pix_n``
      - contexts (disabled, fields 0), both coefficient tables (bilinear), FLAGS, COUNT, the
        pending commit, the STATUS tag, the sequencer, the pipeline, the output queue and the
-       ``clk_pix`` side of the register crossing
-     - the ``clk_cfg`` request and the held read data of the crossing
-     - ``pix_in_ready`` and ``pix_out_valid`` low. Register requests wait.
+       ``clk_pix`` side of the register crossing (strobe and answer)
+     - the ``clk_cfg`` request, the request synchronizer and the held read data of the crossing
+     - ``pix_in_ready`` and ``pix_out_valid`` low from the first ``clk_pix`` edge after
+       ``rst_pix_n`` falls. Register requests wait.
    * - ``rst_cfg_n``
-     - the ``clk_cfg`` side of the register crossing (request, captured fields, answer
-       synchronizer, ``cfg_ack``)
-     - all ``clk_pix`` state and the stream
-     - ``cfg_ack`` low and no transfer starts
+     - the ``clk_cfg`` request and ``cfg_ack``
+     - the captured address, write data and read data, the answer synchronizer, all ``clk_pix``
+       state and the stream
+     - ``cfg_ack`` low from the first ``clk_cfg`` edge after ``rst_cfg_n`` falls, and no transfer
+       starts
 
 No port takes a transfer while the logic behind it is in reset. ``pix_in_ready`` and
 ``pix_out_valid`` stay low until the synchronized release reaches the pixel side. A beat offered in
@@ -598,15 +666,16 @@ reset clears it again like any register.
    * - 1
      - Request captured on the ``clk_cfg`` side, not yet seen by ``clk_pix``
      - The request stays high through the reset and is served once the reset ends, on the reset
-       state. ``cfg_ack`` follows as usual.
+       state. ``cfg_ack`` follows as usual. A reset that arrives in the access cycle itself wins
+       over the access, which is then served after the reset in the same way.
      - The request is dropped and no ``cfg_ack`` is given. The access is performed if ``clk_pix``
        had already caught the request level, and not otherwise.
    * - 2
      - Seen and performed by ``clk_pix``, answer not yet seen by ``clk_cfg``
      - The access was performed before the reset. If ``clk_cfg`` caught the answer before it was
        cleared, the transfer completes with the data read before the reset. Otherwise the request
-       is served again after the reset, so a write is applied a second time and a read returns the
-       reset state.
+       is served again after the reset, so a write is applied again on the reset state and a read
+       returns the reset state.
      - The access was performed. No ``cfg_ack`` is given. ``clk_pix`` drops its answer when it sees
        the request low.
    * - 3
