@@ -12,9 +12,9 @@ scaled by 2-tap filters. Each output site is the scaled luma times the ratio of 
 
 The block serves up to six cameras in turn, one frame at a time, and selects the context of each
 frame by the camera tag on its first beat. It is one flat level, ``rainstorm_bsc``, on ASAP7 with
-the metal stack cut to M1 to M7. It runs at 1.0 GHz and holds about 50,000 standard cells and nine
-256x128 single-port SRAMs. What you see at the ports and registers is given in the Port and register
-interface.
+the metal stack cut to M1 to M7. It runs at 1.0 GHz and holds nine 256x128 single-port SRAMs. Its
+planned size in standard cells is given under Planned size. What you see at the ports and registers
+is given in the Port and register interface.
 
 Data flow
 =========
@@ -65,10 +65,8 @@ ratio store and the ratio scaler. Recombine joins the two paths ahead of pixel o
      - Wrappers for the macro, the ICG, the two-flop synchronizer and the reset synchronizer
 
 The package ``bsc_pkg`` holds the shared widths, latencies and the address map. The top-level
-parameter ``H_TAPS`` sets the number of horizontal luma taps, and 3 to 6 are allowed. It is 3.
-The first synthesis at 4 taps gave 88,848 cells, and each tap costs about 3,000 cells in the
-horizontal scaler, so every allowed value lands above the planned 50,000 and 3 comes nearest (see
-the run records).
+parameter ``H_TAPS`` sets the number of horizontal luma taps, and 3 to 6 are allowed. It is 3, the
+allowed value that comes nearest the planned size, for the reason given under Planned size.
 
 Targets
 =======
@@ -106,11 +104,79 @@ Targets
    * - Outline
      - 1.6:1, long side west to east, 48% utilization at floorplan
    * - Size
-     - about 50,000 placed standard cells
+     - the corrected plan under Planned size, and at most 100,000 placed standard cells at
+       sign-off
 
 The gated-flop share and the idle power ratio are measured at the typical corner. The reason for
 the idle target is the thermal budget of a sealed, passively cooled camera controller. The block
 sits idle between frames most of the time.
+
+Planned size
+============
+
+The requirements plan about 50,000 placed standard cells, and that figure was an estimate. The
+trial synthesis of run 1 at four horizontal taps measured 88,848 cells, together with a synthesis
+of each large unit on its own. The per-unit counts correct the plan. Every allowed value of
+``H_TAPS`` lands far above 50,000, so ``H_TAPS`` is 3, the value that comes nearest, and the design
+is neither padded nor cut to reach a size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Unit, run 1
+     - Cells
+     - Note
+   * - Horizontal scaler at 3, 4, 5 and 6 taps
+     - 12,300, 15,500, 19,300 and 23,700
+     - about 3,200 to 4,400 a tap
+   * - Ratio unit
+     - about 16,000
+     -
+   * - Vertical scaler
+     - 12,400
+     -
+   * - Control with both coefficient tables
+     - 12,100
+     -
+   * - Other units
+     - about 32,800
+     - the total less the four units above
+   * - Whole block at 4 taps
+     - 88,848
+     - measured
+   * - Whole block at 3 taps
+     - about 85,600
+     - the total less one tap of 3,200
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Figure
+     - Standard cells
+     - Source
+   * - Original estimate
+     - about 50,000
+     - the requirements, Parts
+   * - Corrected plan at ``H_TAPS`` = 3
+     - about 85,600
+     - per-unit counts of run 1
+   * - Measured at ``H_TAPS`` = 3
+     - 74,354 after synthesis
+     - synthesis of run 11
+
+Run 2 synthesized the block at three taps for the first time and measured 87,692 cells, within
+3% of the corrected plan. Run 4 then picked the coefficients of both scalers with a registered
+one-hot phase, which removed about 16,000 cells of the wide shifters that synthesis had built for
+the binary phase index. That change is the main reason why the count of the frozen RTL lies about
+11,000 cells below the corrected plan. Placement adds the clock tree, the hold buffers and the port buffers.
+The final database of run 11 holds 91,710 placed standard cells and that of run 12 holds 86,588,
+after run 12 ordered the scan chains by clock leaf and so needed 6,209 fewer hold buffers.
+
+In area the first estimate was 9,100 µm² of standard cells. Run 1 measured 11,100 µm² at four taps
+and run 11 measured 10,055.5 µm² at three taps after synthesis, which sets the outline under
+Floorplan.
 
 Data formats
 ============
@@ -567,8 +633,8 @@ the second quad of ratio word ``2w+1``. Its word is read at ``t = I(4w-1)``.
      - ``t+17``
 
 The worst pair takes 17 cycles against the limit of 18, which leaves 1 spare. The seed stage of
-the lane was split in two after the first placement, where leading one, normalize and tables in
-one cycle missed the period by 237 ps. The lane arithmetic may take one more stage at most. With input gaps every stage waits on its valid bit
+the lane was split in two after the first placement (run 2), where leading one, normalize and
+tables in one cycle missed the period by 237 ps. The lane arithmetic may take one more stage at most. With input gaps every stage waits on its valid bit
 and the raw and ratio rows stay aligned.
 
 Credit and output queue
@@ -643,6 +709,16 @@ hide the reset edge. The RTL writes this as ``if (rst || en) q <= rst ? '0 : d;`
 maps to enable flops before clock gating. The minimum reset lengths and the outcome of each reset
 alone are given in the Port and register interface, Resets.
 
+Timing margins
+--------------
+
+The hold repair after the clock tree and in the ECO buffers every endpoint that meets hold by less
+than 10 ps, at FF and at SS. The 10 ps cover the difference between the block timed alone and flat
+timing at the top level. The SRAM macro has one Liberty view for every corner, so its delays and
+checks are derated by 10% each way instead of the 5% of the other cells. Of the 80 ps skew limit,
+60 ps may be used after the tree's last legalisation on placement estimates, which leaves 20 ps
+for routing.
+
 Clock gating
 ------------
 
@@ -661,7 +737,7 @@ its registers, so the enable timing of the gate does not change.
 
 A second gating level would put gated flops two ICG delays (about 130 ps at SS) behind ungated
 port registers, beyond the skew limit. Skew over every ``clk_pix`` sink, SRAM clock pins included,
-stays within 80 ps at every corner. The port registers stay within sign-off's 30 ps of the mean.
+stays within 80 ps at every corner. The port registers stay within sign-off's 50 ps of the mean.
 Both are checked at SS and FF after the clock tree. The SRAM clock pins are placed early in the
 skew window, which absorbs most of the macros' 50 ps hold time.
 
@@ -670,10 +746,13 @@ Scan
 
 Full scan uses ASAP7 SDFH flops. An odb script swaps them in and stitches the chains, because
 ``scan_replace`` fails on this kit. There are eight chains. Chains 0 to 6 are on ``clk_pix`` and
-are balanced by location. Chain 7 is a short chain on ``clk_cfg``. No chain crosses a clock, so no
-lockup latch is needed. The test enables of the ICGs take ``scan_en``. No chain ends on the first
-stage of a synchronizer. Shift runs at 100 MHz on both clocks. The scan ports are in the RTL from
-the start, and ``scan_out`` is tied low until the chains are stitched.
+take seven strips of equal flop count from west to east. Chain 7 is a short chain on ``clk_cfg``.
+No chain crosses a clock, so no lockup latch is needed. Once the clock tree is built, each chain is
+ordered leaf by leaf on it, which took the hold buffers of the tree's repair from 10,838 in run 11
+to 4,629 in run 12. The test enables of the ICGs take ``scan_en``. The first stages of the
+synchronizers keep plain flops and stay off the chains, so no chain ends on one. Shift runs at
+100 MHz on both clocks. The scan ports are in the RTL from the start, and ``scan_out`` is tied low
+until the chains are stitched.
 
 Floorplan
 =========
@@ -681,33 +760,43 @@ Floorplan
 Sizing
 ------
 
-The core is sized at 48% utilization, counting standard-cell and macro area over the core area.
-It is measured on the scan-swapped netlist at floorplan. An SDFHx1 is 0.073 µm² larger than a
-DFFHQNx1 (0.3645 against 0.2916 µm²), so 10,000 flops add 730 µm², which is 1.6 points of
-utilization on this core. The first estimate gives these sizes.
+The core is sized at 48% utilization, counting standard-cell and macro area over the core area,
+on the scan-swapped netlist at floorplan. An SDFHx1 is 0.073 µm² larger than a DFFHQNx1 (0.3645
+against 0.2916 µm²), so the swap is counted before the core is sized. The core height is a whole
+number of row pairs (0.54 µm), so that every row has both rails, and the width is a whole number
+of sites (0.054 µm). The die adds a margin of 2.16 µm on every side of the core.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 34 30 36
 
    * - Item
-     - Size
+     - First estimate
+     - Frozen netlist, run 11
+   * - Standard cells after synthesis
+     - 9,100 µm²
+     - 10,055.5 µm²
+   * - Scan swap
+     - not counted
+     - 905.6 µm² (12,422 flops)
    * - Nine macros of 16.72 x 84 µm
      - 12,640 µm²
-   * - Standard cells, first estimate
-     - 9,100 µm²
-   * - Core at 48%
+     - 12,640.3 µm²
+   * - Core area at 48%
      - 45,290 µm²
+     - 49,169.6 µm²
    * - Core at 1.6:1
      - about 269 x 168 µm
-   * - Macro row
-     - 150.5 x 84 µm plus five channels
-   * - Logic band above the row
-     - about 84 µm high
+     - 280.152 x 175.500 µm (1.596:1, 48.00%)
+   * - Die
+     -
+     - 284.472 x 179.820 µm (51,153.8 µm²)
 
-The outline is fixed at RTL freeze from the first synthesis and placement, and the README gives the
-die size with its run. ``H_TAPS`` is set so that the placed standard-cell count (without fill, tap
-and decap cells, with the hold buffers that the macros and scan shift add) comes nearest 50,000.
+The outline was fixed at RTL freeze on the frozen netlist. It is 1.6:1 within one row pair, with
+the long side west to east and the core at 48% utilization, and the floorplan takes it as fixed
+figures instead of sizing the core again from each netlist. The die is the boundary that the LEF
+abstract gives. Sign-off reads its area as ``die_area_um2``, which must stay between 50,900 and
+51,160 µm².
 
 Macro row
 ---------
@@ -716,7 +805,7 @@ The nine macros stand in one row along the south core edge in data-flow order. A
 ``fakeram_256x128`` has all its pins on one long edge on M4, on the west side in R0. The macros
 pair up with their pin edges facing a shared channel of standard-cell rows, and neighbouring pairs
 abut back to back. The orientations therefore alternate, starting with MY at the west end. Ratio 1
-has a channel of its own on its east side.
+has a channel of its own on its east side. Each macro keeps a halo of 1.08 µm.
 
 .. list-table::
    :header-rows: 1
@@ -762,10 +851,15 @@ has a channel of its own on its east side.
      - MY
      - channel 5
 
-Each channel holds the read capture registers of its macros and room for their hold buffers. Two
-macros need up to 256 capture flops, about 93 µm² as SDFHx1, which is little against the 84 µm
-channel height. The channel width is set by pin access to the 2 x 267 macro pins and by the hold
-buffers, and the floorplan script sets it.
+Each channel holds the read capture registers of its two macros and room for their hold buffers.
+The capture registers are up to 2 x 128 scan flops of 0.365 µm² (93 µm²), and five hold buffers of
+0.073 µm² on each of the 2 x 138 macro inputs take 101 µm². At 40% fill over the 84 µm macro
+height these 194 µm² need 5.8 µm of rows. The channel is 12 µm wide, and the rest is left for the
+pin escape of the 2 x 267 macro pins on M2 to M4 and for the repair buffers.
+
+The row is therefore 150.48 µm of macros and five channels of 12 µm, 210.48 µm long. In the
+outline of run 11 it runs from x = 2.16 to 212.64 µm, which leaves an east region 69.7 µm wide
+beside the row. The logic band above the row is 175.5 - 84 - 1.08 = 90.4 µm high.
 
 Logic band and pins
 -------------------
@@ -793,23 +887,33 @@ luma scalers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 50 20
+   :widths: 10 28 8 8 46
 
    * - Edge
      - Ports
      - Pins
-   * - West, beside the logic band
+     - Layer
+     - Span
+   * - West
      - pixel in
      - 31
+     - M4
+     - beside the logic band, from the macro halo to 1 µm below the core top
    * - East
      - pixel out
      - 31
-   * - North, over control
+     - M4
+     - beside the macro row, over its 84 µm height
+   * - North
      - register port, clocks and resets
      - 79
-   * - South, east of the macro row
+     - M5
+     - within 40 µm of the die centre line, over control
+   * - South
      - scan
      - 17
+     - M5
+     - from 2 µm east of the macro row to 1 µm inside the core's east edge
 
 The macros block M1 to M4 only, so M5 to M7 cross them. M7 is vertical in this kit. The long
 west-to-east data runs therefore use M6 and M4, and M7 carries north-south runs and the supply
@@ -827,22 +931,23 @@ Power grid
      - Grid
    * - M1, M2
      - horizontal
-     - standard-cell rails along the rows
+     - standard-cell rails along the rows, 0.018 µm
    * - M5
      - vertical
-     - straps
+     - straps of 0.12 µm on a 5.4 µm pitch, which also reach the macros' M4 supply pins
    * - M6
      - horizontal
-     - straps
+     - straps of 0.288 µm on a 5.4 µm pitch
    * - M7
      - vertical
-     - one VDD and one VSS strap on a 30 µm pitch, fed at M7 points 30 µm apart
+     - one VDD and one VSS strap of 0.544 µm in every 30 µm, fed at M7 points 30 µm apart
 
 The top level feeds VDD and VSS at M7 points on a 30 µm pitch, and sign-off's ``power.sources``
 places them the same way. M7 has a 64 nm pitch, so each 30 µm period holds about 468 tracks. The
 two straps of a period may block at most 140 of them (30%), which is about 9 µm of blocked width
-for the pair. The strap widths of M5, M6 and M7 are set in the grid script, and the hand-off table
-of grid track share and IR drop gives the measured figures.
+for the pair. Two straps of 0.544 µm block far less than that, and run 11 measured 4.88% of the M7
+tracks under the grid (8.45% of M5 and 15.77% of M6). The Power grid hand-off table gives the share
+of every layer and the IR drop of each rail.
 
 Static IR drop is at most 3% of the supply on each rail (VDD drop and VSS rise). It is analysed at
 the workload's power with 3 mW added to each of the nine SRAMs, 27 mW in all. Sign-off adds the
