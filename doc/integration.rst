@@ -2,11 +2,16 @@
 Rainstorm-BSC integration
 =============================
 
-Rainstorm-BSC is delivered as one hard block, ``rainstorm_bsc``, for the ASAP7 kit with the metal
-stack cut to M1 to M7. You place it as a macro and connect its pixel ports, its register port, two
-clocks, two resets and its scan ports. This note lists what the top level must provide. The
-behaviour at the ports is given in the Port and register interface, and the design in the
-specification.
+Rainstorm-BSC is a raw Bayer scaler delivered as one hard block, ``rainstorm_bsc``, for the ASAP7
+kit with the metal stack cut to M1 to M7. You place it as a macro and connect its pixel ports on
+the west and east edges, its register port, clocks and resets on the north edge, and its scan
+ports on the south edge. The behaviour at the ports is given in the Port and register interface,
+and the design in the Rainstorm-BSC specification.
+
+The block is not signed off yet. Every figure below names the run of the run table that produced
+it. The block that you receive comes from the run whose ``make signoff`` signs it off, called the
+deciding run here. Where a figure can only come from that run, the row says "renewed from the
+deciding run".
 
 Views
 =====
@@ -38,30 +43,199 @@ The technology LEF of the reduced stack is written at build time by ``scripts/re
 from the kit's own LEF. It removes M8, M9, their vias, and V9 with the Pad layer, which only joins
 M9, and changes nothing else. Use the same reduced LEF at the top level.
 
-Clocks and resets
-=================
+Outline and pins
+================
+
+The outline was fixed at RTL freeze as a 1.6:1 rectangle, long side west to east, with the core at
+48% utilization of the frozen netlist. The LEF abstract gives the die, and its area stays between
+50,900 and 51,160 µm².
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 30 42 28
 
-   * - Port
+   * - Quantity
+     - Value
+     - Source
+   * - Die (the LEF boundary)
+     - 284.472 x 179.820 µm, 51,153.8 µm²
+     - run 11
+   * - Core, inside the die by 2.16 µm on every side
+     - 280.152 x 175.500 µm
+     - run 11
+   * - Die of the delivered LEF
+     - renewed from the deciding run
+     -
+   * - Layers
+     - M1 to M7, with no shape above M7
+     - run 11, sign-off
+
+The pins stand in four groups. The spans below follow from the floorplan's pin regions on run 11's
+outline, with x from the west edge and y from the south edge of the die. The position of each pin
+comes from the LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 8 8 34
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Span in run 11
+   * - West
+     - ``pix_in_*``
+     - 31
+     - M4
+     - y from 87.24 to 176.66 µm, beside the logic band
+   * - East
+     - ``pix_out_*``
+     - 31
+     - M4
+     - y from 2.16 to 86.16 µm, beside the macro row
+   * - North
+     - ``cfg_*``, ``clk_pix``, ``rst_pix_n``, ``clk_cfg``, ``rst_cfg_n``
+     - 79
+     - M5
+     - x from 102.24 to 182.24 µm, the die centre line ± 40 µm
+   * - South
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 17
+     - M5
+     - x from 202.64 to 281.31 µm, east of the last macro
+
+Power
+=====
+
+The block has one supply pair, VDD and VSS. Its grid has M1 and M2 rails, M5 and M6 straps and, on
+M7, one strap of each net in every 30 µm, 0.544 µm wide. You feed it at M7 points 30 µm apart
+along every M7 strap, at the positions listed in ``signoff/feed_points.toml``. The block's static
+IR drop is measured from those points against 3% per rail. The drop of your own grid down to them
+adds to it, so the two levels share the rail's limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 36 26
+
+   * - Quantity
+     - Value
+     - Source
+   * - Feed points
+     - 45 for VDD, 50 for VSS
+     - run 11, Power grid hand-off table
+   * - Share of M7 tracks taken by the grid
+     - 4.88% (at most 30%)
+     - run 11, ``make check-grid-share``
+   * - Static IR drop, 3 mW added per SRAM
+     - VDD 2.71%, VSS 2.41% of 0.7 V (at most 3%)
+     - run 11, ``make check-ir-table``
+   * - Power at full load, typical corner
+     - 31.0 mW in standard cells and 25.4 mW of SRAM Liberty power
+     - run 11, Power grid hand-off table
+   * - Standard-cell power with the stream idle
+     - 3.712 mW, 12.4% of 29.814 mW at full load with wires estimated from placement
+     - run 11, ``make check-idle-power``
+   * - Each of the rows above for the delivered block
+     - renewed from the deciding run
+     -
+
+Clocks
+======
+
+``clk_pix`` runs at 1.0 GHz and ``clk_cfg`` at up to 250 MHz, asynchronous to each other, and both
+at 100 MHz in scan shift. ``clk_cfg`` must be no faster than ``clk_pix``, because the range check
+of a context enable relies on the next register access coming at least eight ``clk_pix`` cycles
+later. The block's SDC counts
+every port budget from the mean clock arrival at its registers, and the Liberty model of each
+corner carries the insertion delay. Your clock tree must balance the block's clock pins against
+your own registers with the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 30 26
+
+   * - Corner
+     - Mean insertion delay of ``clk_pix``
+     - Spread over every ``clk_pix`` sink
+     - Source
+   * - SS
+     - renewed from the deciding run
+     - renewed from the deciding run
+     -
+   * - TT
+     - renewed from the deciding run
+     - renewed from the deciding run
+     -
+   * - FF
+     - renewed from the deciding run
+     - renewed from the deciding run
+     -
+
+For planning only, the tree of run 11 read a mean arrival of 483.1 ps at the port registers at SS
+(sign-off's clocks check) and a spread of 141.2 ps at SS, 96.8 ps at TT and 72.5 ps at FF
+(``make check-clock-skew``). That tree misses the skew limit of 80 ps, so do not balance against
+it.
+
+Hold is repaired inside the block with a margin, so that flat timing at the top level does not
+find new hold misses at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 36 26
+
+   * - Quantity
+     - Value
+     - Source
+   * - Hold margin planned inside the block
+     - 10 ps at FF and SS
+     - the specification, Timing margins
+   * - Worst hold slack after the ECO
+     - -10.6 ps at FF on 17 endpoints
+     - run 11
+   * - Worst hold slack after the ECO
+     - -4.8 ps at FF on 8 endpoints
+     - run 12
+   * - Hold margin kept in the delivered block
+     - renewed from the deciding run
+     -
+
+Neither run kept the margin, because the ECO routes every net again after it places its hold
+buffers.
+
+Resets
+======
+
+Both resets are active low and asserted asynchronously. Each is released through a two-flop
+synchronizer in its own domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Rule
      - Requirement
-   * - ``clk_pix``
-     - 1.0 GHz in functional mode, 100 MHz in scan shift
-   * - ``clk_cfg``
-     - up to 250 MHz in functional mode, asynchronous to ``clk_pix``, 100 MHz in scan shift
-   * - ``rst_pix_n``, ``rst_cfg_n``
-     - active low, asserted asynchronously and released through a synchronizer inside the block,
-       each held low for at least 8 cycles of both clocks
+   * - Minimum length
+     - 8 cycles of ``clk_pix`` and 8 cycles of ``clk_cfg``, with both clocks running (32 ns at
+       1.0 GHz and 250 MHz)
+   * - Power-up
+     - both resets low together for the minimum length, because each clears only its own side of
+       the register port crossing
+   * - Release
+     - in either order
+   * - After power-up
+     - either reset alone, with the outcomes of the Port and register interface, Resets
+   * - Timing
+     - asynchronous at the pin. The block bounds the path from the pin to its synchronizer to
+       1 ns, and the synchronizer releases the reset on its own clock, so your reset needs no
+       timing to either clock.
+   * - Scan shift
+     - both resets held high
 
-The block's SDC counts every port budget from the mean clock arrival at its registers. The
-clock tree inside the block adds an insertion delay of about 460 ps at SS (run 6 of the run
-table), and your tree must balance the block's clock pins against your own registers with that
-latency taken from the block's Liberty model.
+Port timing and neighbours
+==========================
 
-Port timing
-===========
+The block was closed with the budgets and drivers below. Every budget is counted from the mean
+clock arrival at the block's registers, with a minimum delay of 0 outside the block.
 
 .. list-table::
    :header-rows: 1
@@ -70,38 +244,84 @@ Port timing
    * - Ports
      - Edge
      - Budget outside the block
-   * - ``pix_in_*``
-     - west
+   * - pixel inputs, ``pix_out_ready``
+     - west, east
      - 400 ps input delay on ``clk_pix``
-   * - ``pix_out_*``
-     - east
+   * - pixel outputs, ``pix_in_ready``
+     - east, west
      - 450 ps output delay on ``clk_pix``
    * - ``cfg_*``
      - north
      - 1.8 ns each way on ``clk_cfg``
-   * - clocks and resets
+   * - ``rst_pix_n``, ``rst_cfg_n``
      - north
-     - resets are bounded to 1 ns from the pin to their synchronizer
+     - 1 ns from the pin to the synchronizer
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - south, east of the macro row
-     - 3.0 ns each way in scan shift
+     - south
+     - 400 ps in and 450 ps out in functional mode, 3.0 ns each way in scan shift
 
-Every pixel-port output comes straight from a flop, and ``pix_out_ready`` only loads flops through
-a short select, so the block does not add combinational paths between your logic and its ports.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-Power
-=====
+   * - Neighbour
+     - Assumed
+   * - Input drivers
+     - a ``BUFx4_ASAP7_75t_R`` on every input
+   * - Output loads
+     - 4 fF on every output
+   * - Pixel source between frames
+     - offers nothing, or only the next start-of-frame beat. A beat without ``pix_in_sof`` is
+       discarded and sets ``STRAY``.
+   * - Pixel sink
+     - may hold ``pix_out_ready`` low at any time. The block then holds its input off and loses
+       no data.
+   * - Clocks between frames
+     - both keep running. The clock gates close on the idle stream, and stopping a clock was not
+       verified.
 
-The block has one supply pair, VDD and VSS. Its grid has M1 and M2 rails, M5 and M6 straps and M7
-straps of 0.544 um on a 30 um pitch for each net, taking 4.87% of M7 tracks. Feed it from M7 at
-points 30 um apart. The static IR-drop limit of 3% is set for the block alone, so the drop of your
-own grid comes on top of it. The drop has not been measured on a routed block yet.
+Every pixel output leaves a flop through a ``BUFx4`` port buffer, and every input that meets
+logic meets a ``BUFx4`` port buffer first (69 port buffers in run 11). ``pix_out_ready`` only
+loads flops through a short select, so the block adds no combinational path between your logic
+and its ports. The ECO put one repeater on ``pix_out_valid`` in run 11, whose flop stands 122 µm
+from its pin.
+
+Registers
+=========
+
+The register map starts at STATUS (0x00), which reads 0x60 after reset. Its bits 7:5 give
+``H_TAPS``, which sets the size of the horizontal coefficient table. After reset every camera is
+disabled and both coefficient tables hold bilinear coefficients, so you write and enable a
+camera's context before its first frame. The map, the handshake and the programming rules are
+given in the Port and register interface, Registers.
 
 Test
 ====
 
-Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``: seven on ``clk_pix``, balanced by
-location, and chain 7 on ``clk_cfg``. Every scan flop has only an inverted output, so each stage
-inverts. ``scan_en`` selects the chains and opens every clock gate. The chain list, with lengths and
-parities, is written by the flow to ``build/place/chains.txt``. The synchronizer first stages and
-the reset synchronizers are not on the chains.
+Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]`` at 100 MHz with ``scan_en`` high.
+``scan_en`` also opens every clock gate. Every scan flop has only an inverted output, so each
+stage inverts. The first stages of the synchronizers and the reset synchronizers are not on the
+chains. The flow writes the chain list with each chain's order to ``build/cts/chains.txt`` once
+the chains are ordered on the clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 24 50
+
+   * - Chain
+     - Clock
+     - Ports
+     - Length
+   * - 0 to 6
+     - ``clk_pix``
+     - ``scan_in[0..6]``, ``scan_out[0..6]``
+     - equal to within one flop, renewed from the deciding run
+   * - 7
+     - ``clk_cfg``
+     - ``scan_in[7]``, ``scan_out[7]``
+     - renewed from the deciding run
+   * - all
+     -
+     -
+     - 12,422 flops, each pattern out after exactly its chain length (run 11, the scan shift
+       check run by hand on its final database)
