@@ -46,7 +46,7 @@ M9, and changes nothing else. Use the same reduced LEF at the top level.
 Outline and pins
 ================
 
-The outline was fixed at RTL freeze as a 1.6:1 rectangle, long side west to east, with the core at
+The outline is fixed at RTL freeze as a 1.6:1 rectangle, long side west to east, with the core at
 48% utilization of the frozen netlist. The LEF abstract gives the die, and its area stays between
 50,900 and 51,160 µm².
 
@@ -145,10 +145,9 @@ Clocks
 ``clk_pix`` runs at 1.0 GHz and ``clk_cfg`` at up to 250 MHz, asynchronous to each other, and both
 at 100 MHz in scan shift. ``clk_cfg`` must be no faster than ``clk_pix``, because the range check
 of a context enable relies on the next register access coming at least eight ``clk_pix`` cycles
-later. The block's SDC counts
-every port budget from the mean clock arrival at its registers, and the Liberty model of each
-corner carries the insertion delay. Your clock tree must balance the block's clock pins against
-your own registers with the figures below.
+later. The block's SDC counts every port budget from the mean clock arrival at its registers, and
+the Liberty model of each corner carries the insertion delay. Your clock tree must balance the
+block's clock pins against your own registers with the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -292,8 +291,8 @@ Registers
 The register map starts at STATUS (0x00), which reads 0x60 after reset. Its bits 7:5 give
 ``H_TAPS``, which sets the size of the horizontal coefficient table. After reset every camera is
 disabled and both coefficient tables hold bilinear coefficients, so you write and enable a
-camera's context before its first frame. The map, the handshake and the programming rules are
-given in the Port and register interface, Registers.
+camera's context before its first frame. The map and the programming rules are given in the Port
+and register interface, Registers, and the handshake under Register port in the same document.
 
 Test
 ====

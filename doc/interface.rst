@@ -3,9 +3,9 @@ Rainstorm-BSC port and register interface
 =========================================
 
 Rainstorm-BSC takes a Bayer stream on the west edge and sends the scaled stream out of the east
-edge, both on ``clk_pix``. Software sets up the cameras and the filter tables through a register
-port on the north edge, which runs on its own clock ``clk_cfg``. The design behind these ports is
-described in the Rainstorm-BSC specification.
+edge, both on ``clk_pix``. Your software sets up the cameras and the filter tables through a
+register port on the north edge, which runs on its own clock ``clk_cfg``. The design behind these
+ports is described in the Rainstorm-BSC specification.
 
 Ports
 =====
@@ -174,12 +174,12 @@ until the previous one has drained. Line turns cost no cycle. The throughput fig
 first and last accepted beat of the frame. On 2,048-pixel lines with ``pix_out_ready`` high it must
 be 2.0. The block holds the input off in these cases only:
 
-- between frames: ``pix_in_ready`` falls once the beats already accepted cover every row beat
-  that the frame still expects, so the next start-of-frame beat is not accepted, and it rises
-  again when the frame has left the pipeline (after its flush passes)
-- flush passes at the end of a frame, up to four passes of ``W/2`` cycles
-- padding of a short line or of missing rows
-- no room in the output queue while ``pix_out_ready`` is low
+- Between frames ``pix_in_ready`` falls once the beats already accepted cover every row beat that
+  the frame still expects, so the next start-of-frame beat is not accepted. It rises again when
+  the frame has left the pipeline after its flush passes.
+- The flush passes at the end of a frame take up to four passes of ``W/2`` cycles.
+- The block pads a short line or missing rows.
+- The output queue has no room while ``pix_out_ready`` is low.
 
 At most one output beat (two pixels) leaves per cycle. When ``pix_out_ready`` is low, the output
 waits and the input is held off, and no data is lost.
@@ -190,9 +190,9 @@ Frames
 A frame starts with a beat whose ``pix_in_sof`` is 1, and ``pix_in_cam`` is read on that beat only.
 The block accepts a start-of-frame beat only when every beat of the previous frame has left the
 pipeline into the output queue, and ``pix_in_ready`` stays low for it until then. The beat then
-waits in the input buffer until the output queue has at least three free entries. With
-``pix_out_ready`` high that is the cycle after the beat crosses the port, and while the sink holds
-the queue fuller it is later. The cycle in which the beat leaves the input buffer is the frame
+waits in the input buffer until the output queue has at least three free entries. When the queue
+has that room, this is the cycle after the beat crosses the port, and while the sink keeps the
+queue fuller it is later. The cycle in which the beat leaves the input buffer is the frame
 start. At the frame start the context of the beat's camera is copied into the active set, a
 pending coefficient commit is applied, and the beat becomes beat 0 of row 0. A frame uses this
 copy to its end.
@@ -220,21 +220,22 @@ A frame that breaks these rules is handled as follows. Flags stay set until you 
        beat are taken and discarded, and the dropped count increments. A pending commit is still
        applied. Nothing is sent.
      -
-   * - Short line: ``pix_in_eol`` before beat ``W/2-1``
+   * - Short line (``pix_in_eol`` before beat ``W/2-1``)
      - The beat with ``pix_in_eol`` is used, and the rest of the line is padded with pixels of 0
        while the input is held off.
      - ``LINE_SHORT``
-   * - Long line: no ``pix_in_eol`` on beat ``W/2-1``
+   * - Long line (no ``pix_in_eol`` on beat ``W/2-1``)
      - That beat ends the line. Later beats up to and including the next beat with
        ``pix_in_eol`` are taken and discarded. If a start-of-frame beat comes first, the early
        start rule applies.
      - ``LINE_LONG``
-   * - Early start of frame or too few rows: a start-of-frame beat before ``H`` rows are complete
+   * - Early start of frame or too few rows (a start-of-frame beat before ``H`` rows are
+       complete)
      - The current line and every missing row are padded with pixels of 0, and the frame is
        completed and sent. The start-of-frame beat then waits to be taken as usual.
      - ``FRAME_SHORT``
-   * - Stray beat: a beat without ``pix_in_sof`` after the ``H`` rows of a frame, or when no frame
-       is in progress (after reset, for example)
+   * - Stray beat (a beat without ``pix_in_sof`` after the ``H`` rows of a frame, or when no
+       frame is in progress, after reset for example)
      - The beat is taken and discarded.
      - ``STRAY``
    * - The stream stops inside a frame
@@ -399,7 +400,8 @@ EN = 1. The rules are:
 - A CTX_CTRL write with EN = 0 always takes. It disables the context and sets CFA.
 - A CTX_CTRL write with EN = 1 to a disabled context sets CFA and starts a range check. If the
   context is valid it becomes enabled, and otherwise it stays disabled and ``CTX_INVALID`` is set.
-  The check ends a few ``clk_pix`` cycles after the write, before ``cfg_ack``.
+  The check takes three ``clk_pix`` cycles, and the enable takes effect in the fourth cycle after
+  the write is performed, well before ``cfg_ack``.
 - Any other write to an enabled context is ignored and sets ``CTX_LOCKED``. This includes a
   CTX_CTRL write with EN = 1.
 - Reads of a context are always allowed.
@@ -437,6 +439,64 @@ pending tables into the active tables and clears the pending commit. From the CO
 until then, coefficient writes are ignored and set ``COEF_LOCKED``. A frame therefore always uses
 one whole table. After reset both copies hold the bilinear tables of the specification, Algorithm.
 
+Register port
+=============
+
+The register port uses a level handshake on ``clk_cfg``:
+
+- A transfer starts in any cycle in which ``cfg_req`` is high and nothing is pending. Nothing is
+  pending when the previous transfer's answer has fallen. The block captures ``cfg_write``,
+  ``cfg_addr`` and ``cfg_wdata`` in that cycle.
+- Your host keeps ``cfg_req`` high and the fields unchanged until ``cfg_ack``.
+- ``cfg_ack`` is high for exactly one cycle. ``cfg_rdata`` holds the read data in that cycle, or 0
+  after a write. At other times ``cfg_rdata`` is undefined.
+- Your host may keep ``cfg_req`` high for the next transfer. That transfer starts only after the
+  answer has fallen, so it is enough to present the new fields from the cycle after ``cfg_ack``.
+
+The number of cycles to ``cfg_ack`` depends on the phase between the clocks, and your host must wait
+for ``cfg_ack`` rather than count cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 16 8 16 36
+
+   * - ``clk_cfg`` cycle
+     - ``cfg_req``
+     - ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - ``cfg_ack``
+     - ``cfg_rdata``
+     - Inside the block
+   * - ``t0``
+     - 1
+     - A
+     - 0
+     -
+     - nothing pending, A is captured
+   * - ``t0+1`` to ``ta-1``
+     - 1
+     - A
+     - 0
+     -
+     - the request crosses into ``clk_pix``, A is performed, the answer crosses back
+   * - ``ta``
+     - 1
+     - A
+     - 1
+     - read data of A, or 0
+     - the answer is seen and the request drops
+   * - ``ta+1`` to ``tb-1``
+     - 0, or 1 for B
+     - B if ``cfg_req`` is 1
+     - 0
+     -
+     - the answer falls and crosses back
+   * - ``tb``
+     - 1
+     - B
+     - 0
+     -
+     - the answer is seen low, B is captured (the next ``t0``)
+
 Requests that meet
 ==================
 
@@ -451,8 +511,8 @@ the table under Frames.
 Registers and frames
 --------------------
 
-You can see a frame start in STATUS (bit 0 for an enabled camera, bits 4:2 for every frame) and,
-for a dropped frame, in COUNT bits 31:16.
+You can see that a frame has started in STATUS bit 0 while an enabled camera's frame runs, and in
+the dropped count of COUNT for a dropped frame.
 
 .. list-table::
    :header-rows: 1
@@ -470,9 +530,9 @@ for a dropped frame, in COUNT bits 31:16.
        requested after the frame start applies from the next one, and between the two the order is
        free.
    * - Enable of a camera as its frame starts
-     - The enable takes effect in the fourth ``clk_pix`` cycle after its access cycle, when the
-       range check ends. A frame start in the access cycle or in the three cycles after it finds the
-       camera disabled, and the frame is dropped. Seen from the ports the order is free unless
+     - The enable takes effect when the range check ends (see Contexts). A frame start in the
+       access cycle or in the three cycles after it finds the camera disabled, and the frame is
+       dropped. Seen from the ports the order is free unless
        ``cfg_ack`` came before the start-of-frame beat crossed ``pix_in``.
    * - Disable of a camera whose frame is in flight
      - The context is disabled at once. The frame in flight runs to its end with its own copy, and
@@ -548,64 +608,6 @@ Register requests and resets
 A register request raised during a pixel reset is held and served after the reset ends, on the
 reset state. The outcome of each reset alone in each phase of a register transfer is given under
 Resets.
-
-Register port
-=============
-
-The register port uses a level handshake on ``clk_cfg``:
-
-- A transfer starts in any cycle in which ``cfg_req`` is high and nothing is pending. Nothing is
-  pending when the previous transfer's answer has fallen. The block captures ``cfg_write``,
-  ``cfg_addr`` and ``cfg_wdata`` in that cycle.
-- Your host keeps ``cfg_req`` high and the fields unchanged until ``cfg_ack``.
-- ``cfg_ack`` is high for exactly one cycle. ``cfg_rdata`` holds the read data in that cycle, or 0
-  after a write. At other times ``cfg_rdata`` is undefined.
-- Your host may keep ``cfg_req`` high for the next transfer. That transfer starts only after the
-  answer has fallen, so it is enough to present the new fields from the cycle after ``cfg_ack``.
-
-The number of cycles to ``cfg_ack`` depends on the phase between the clocks, and your host must wait
-for ``cfg_ack`` rather than count cycles.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 10 16 8 16 36
-
-   * - ``clk_cfg`` cycle
-     - ``cfg_req``
-     - ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
-     - ``cfg_ack``
-     - ``cfg_rdata``
-     - Inside the block
-   * - ``t0``
-     - 1
-     - A
-     - 0
-     -
-     - nothing pending, A is captured
-   * - ``t0+1`` to ``ta-1``
-     - 1
-     - A
-     - 0
-     -
-     - the request crosses into ``clk_pix``, A is performed, the answer crosses back
-   * - ``ta``
-     - 1
-     - A
-     - 1
-     - read data of A, or 0
-     - the answer is seen and the request drops
-   * - ``ta+1`` to ``tb-1``
-     - 0, or 1 for B
-     - B if ``cfg_req`` is 1
-     - 0
-     -
-     - the answer falls and crosses back
-   * - ``tb``
-     - 1
-     - B
-     - 0
-     -
-     - the answer is seen low, B is captured (the next ``t0``)
 
 Resets
 ======

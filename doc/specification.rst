@@ -114,9 +114,9 @@ sits idle between frames most of the time.
 Planned size
 ============
 
-The requirements plan about 50,000 placed standard cells, and that figure was an estimate. The
-trial synthesis of run 1 at four horizontal taps measured 88,848 cells, together with a synthesis
-of each large unit on its own. The per-unit counts correct the plan. Every allowed value of
+The requirements plan about 50,000 placed standard cells, and that figure was an estimate. Run 1
+of the run table, a trial synthesis at four horizontal taps, measured 88,848 cells and synthesized
+each large unit on its own. Its per-unit counts correct the plan. Every allowed value of
 ``H_TAPS`` lands far above 50,000, so ``H_TAPS`` is 3, the value that comes nearest, and the design
 is neither padded nor cut to reach a size.
 
@@ -158,7 +158,7 @@ is neither padded nor cut to reach a size.
      - Source
    * - Original estimate
      - about 50,000
-     - the requirements, Parts
+     - the requirements, opening statement
    * - Corrected plan at ``H_TAPS`` = 3
      - about 85,600
      - per-unit counts of run 1
@@ -170,9 +170,11 @@ Run 2 synthesized the block at three taps for the first time and measured 87,692
 3% of the corrected plan. Run 4 then picked the coefficients of both scalers with a registered
 one-hot phase, which removed about 16,000 cells of the wide shifters that synthesis had built for
 the binary phase index. That change is the main reason why the count of the frozen RTL lies about
-11,000 cells below the corrected plan. Placement adds the clock tree, the hold buffers and the port buffers.
-The final database of run 11 holds 91,710 placed standard cells and that of run 12 holds 86,588,
-after run 12 ordered the scan chains by clock leaf and so needed 6,209 fewer hold buffers.
+11,000 cells below the corrected plan.
+
+Placement adds the clock tree, the hold buffers and the port buffers to the synthesized count.
+The final database of run 11 holds 91,710 placed standard cells. Run 12 ordered the scan chains by
+clock leaf, needed 6,209 fewer hold buffers, and ended with 86,588.
 
 In area the first estimate was 9,100 µm² of standard cells. Run 1 measured 11,100 µm² at four taps
 and run 11 measured 10,055.5 µm² at three taps after synthesis, which sets the outline under
@@ -632,10 +634,11 @@ the second quad of ratio word ``2w+1``. Its word is read at ``t = I(4w-1)``.
      - 0
      - ``t+17``
 
-The worst pair takes 17 cycles against the limit of 18, which leaves 1 spare. The seed stage of
-the lane was split in two after the first placement (run 2), where leading one, normalize and
-tables in one cycle missed the period by 237 ps. The lane arithmetic may take one more stage at most. With input gaps every stage waits on its valid bit
-and the raw and ratio rows stay aligned.
+The worst pair takes 17 cycles against the limit of 18, which leaves 1 spare, and the latency
+check measured the same 17 in run 11. The seed stage of the lane was split in two after the first
+placement (run 2), where leading one, normalize and tables in one cycle missed the period by
+237 ps. The lane arithmetic may take one more stage at most. With input gaps every stage waits on
+its valid bit, and the raw and ratio rows stay aligned.
 
 Credit and output queue
 =======================
@@ -792,7 +795,7 @@ of sites (0.054 µm). The die adds a margin of 2.16 µm on every side of the cor
      -
      - 284.472 x 179.820 µm (51,153.8 µm²)
 
-The outline was fixed at RTL freeze on the frozen netlist. It is 1.6:1 within one row pair, with
+The outline is fixed at RTL freeze from the frozen netlist. It is 1.6:1 within one row pair, with
 the long side west to east and the core at 48% utilization, and the floorplan takes it as fixed
 figures instead of sizing the core again from each netlist. The die is the boundary that the LEF
 abstract gives. Sign-off reads its area as ``die_area_um2``, which must stay between 50,900 and
@@ -913,7 +916,7 @@ luma scalers.
      - scan
      - 17
      - M5
-     - from 2 µm east of the macro row to 1 µm inside the core's east edge
+     - from 2 µm east of the last macro to 1 µm inside the core's east edge
 
 The macros block M1 to M4 only, so M5 to M7 cross them. M7 is vertical in this kit. The long
 west-to-east data runs therefore use M6 and M4, and M7 carries north-south runs and the supply
@@ -995,17 +998,17 @@ Verification
 ============
 
 The Python reference model (``model/``) computes the algorithm above bit for bit, and its generator
-``model/make_cases.py`` writes each run's command and expected files into ``tests/cases/``. The
-self-checking testbench ``tb/rainstorm_bsc_tb.sv`` plays run ``NAME`` from ``NAME.cmd``, checks the
+``model/make_cases.py`` writes each test's command and expected files into ``tests/cases/``. The
+self-checking testbench ``tb/rainstorm_bsc_tb.sv`` plays test ``NAME`` from ``NAME.cmd``, checks the
 output against ``NAME.exp`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. It takes ``+test=NAME``,
 ``+seed=N`` where it randomizes, and ``+period_ns`` from sign-off, with ``clk_cfg`` at four times
-the ``clk_pix`` period. The twelve runs take under 40 s together on RTL in Verilator.
+the ``clk_pix`` period. The twelve tests take under 40 s together on RTL in Verilator.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 84
 
-   * - Run
+   * - Test
      - Content
    * - ``workload``
      - Camera 0, 2,048 x 16 at 1:1, output always ready and no input gaps. It prints
