@@ -532,8 +532,8 @@ the dropped count of COUNT for a dropped frame.
    * - Enable of a camera as its frame starts
      - The enable takes effect when the range check ends (see Contexts). A frame start in the
        access cycle or in the three cycles after it finds the camera disabled, and the frame is
-       dropped. Seen from the ports the order is free unless
-       ``cfg_ack`` came before the start-of-frame beat crossed ``pix_in``.
+       dropped. Seen from the ports the order is free unless ``cfg_ack`` came before the
+       start-of-frame beat crossed ``pix_in``.
    * - Disable of a camera whose frame is in flight
      - The context is disabled at once. The frame in flight runs to its end with its own copy, and
        the camera's next frame is dropped. A disable performed in the frame-start cycle leaves that
@@ -591,16 +591,16 @@ cycle. The stores are not visible at the ports, but their outcome is fixed as fo
    * - raw
      - Never happens. Reads are issued on the fourth beat of a word, the write of the live row
        follows one cycle later, and the next read is four beats after that. The store has no
-       arbitration, and an assertion in the RTL checks in every simulation that the two never meet.
+       arbitration, and an assertion in the RTL checks in simulation that the two never meet.
    * - luma
      - Happens at a line turn when the next line starts three cycles after the last beat, because
-       the last beat's slot is one cycle late. The read wins and
-       returns the word as stored before the write. The write waits one cycle in the pending-write
-       register. Writes are at least four cycles apart, so no write waits longer or is lost.
+       the last beat's slot is one cycle late. The read wins and returns the word as stored
+       before the write. The write waits one cycle in the pending-write register. Writes are at
+       least four cycles apart, so no write waits longer or is lost.
    * - ratio
      - Never happens. Reads and writes both belong to odd quad columns, one pipeline stage apart,
        and two consecutive beats never both have odd columns. The store has no arbitration, and an
-       assertion in the RTL checks in every simulation that the two never meet.
+       assertion in the RTL checks in simulation that the two never meet.
 
 Register requests and resets
 ----------------------------
@@ -690,5 +690,5 @@ reset clears it again like any register.
      - No effect on the finished transfer. The next request waits for the reset to end.
      - No effect on the finished transfer. The answer has fallen before the reset ends.
 
-When both resets are low together, every state above is cleared and no transfer is pending after
-the release.
+When both resets are low together, the handshake of both sides is cleared and no transfer is
+pending after the release.
