@@ -295,7 +295,27 @@ $(FINAL_GDS): $(FINAL_DEF) $(CELL_GDS) $(STACK_FILES)
 	  -rd in_def=$(FINAL_DEF) -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd layer_map="" \
 	  -rd tech_file=$(KLAYOUT_LYT) -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py)
 
-gds: $(FINAL_GDS)
+# No shape above M7 in the GDS
+# The check reads every cell under the top, and takes the layer numbers from the kit's DRC deck.
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+DRC_DECK       := $(PLATFORM_DIR)/drc/asap7.lydrc
+GDS_LAYERS_OK  := $(FINAL_DIR)/gds_layers.ok
+
+$(GDS_LAYERS_OK): $(FINAL_GDS) scripts/check_gds_layers.py
+	$(call run,gds_layers,$(KLAYOUT_PYTHON) scripts/check_gds_layers.py $(FINAL_GDS) --deck $(DRC_DECK))
+	@touch $@
+
+gds: $(FINAL_GDS) $(GDS_LAYERS_OK)
+
+# Show that the check catches one M8 shape (80/0 in the kit's numbering) in a copy of the GDS
+.PHONY: check-gds-layers-fails
+check-gds-layers-fails: $(FINAL_GDS)
+	$(KLAYOUT_PYTHON) scripts/add_gds_shape.py $(FINAL_GDS) $(FINAL_DIR)/m8_shape.gds --layer 80 --box 100 100 101 101
+	if $(KLAYOUT_PYTHON) scripts/check_gds_layers.py $(FINAL_DIR)/m8_shape.gds --deck $(DRC_DECK) \
+	  2>&1 | tee $(FINAL_DIR)/m8_shape.log; then \
+	  echo "check-gds-layers-fails: the check passed an M8 shape"; exit 1; fi
+	grep 'FAIL 1 shapes on M8' $(FINAL_DIR)/m8_shape.log
+	@echo "check-gds-layers-fails: the check caught the M8 shape as expected"
 
 # Layout picture for the README, from the final DEF
 picture: $(FINAL_DEF)
@@ -325,7 +345,8 @@ $(VIEW_LIBS) $(VIEW_SDC) &: $(VIEW_SPEF) scripts/write_views.tcl constraints/fun
 	$(call run,views_shift_SS,$(VIEW_ENV) CORNER=SS MODE=shift SDC=constraints/shift.sdc \
 	  SPEF=$(VIEWS_DIR)/rainstorm_bsc_SS.spef $(OPENROAD) scripts/write_views.tcl)
 
-views: $(FINAL_GDS) $(VIEW_SPEF) $(VIEW_LIBS) $(VIEW_SDC) $(VIEWS_DIR)/rainstorm_bsc.v $(VIEWS_DIR)/rainstorm_bsc.lef
+views: $(FINAL_GDS) $(GDS_LAYERS_OK) $(VIEW_SPEF) $(VIEW_LIBS) $(VIEW_SDC) $(VIEWS_DIR)/rainstorm_bsc.v \
+       $(VIEWS_DIR)/rainstorm_bsc.lef
 
 # Full sign-off
 # The build folder is emptied first, so every level is rebuilt from the checkout. Both the
