@@ -333,7 +333,7 @@ VIEW_SDC     := $(VIEWS_DIR)/rainstorm_bsc_func.sdc $(VIEWS_DIR)/rainstorm_bsc_s
 $(VIEW_SPEF) &: $(FINAL_DB) flow/extract.tcl
 	$(call run,extract,RCX_RULES=$(RCX_RULES) INPUT_DB=$(FINAL_DB) SPEF_FILES="$(VIEW_SPEF)" $(OPENROAD) flow/extract.tcl)
 
-VIEW_ENV := INPUT_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR)
+VIEW_ENV := INPUT_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) LIBERTY_DIR=$(BUILD)/liberty
 
 $(VIEW_LIBS) $(VIEW_SDC) &: $(VIEW_SPEF) scripts/write_views.tcl constraints/func.sdc constraints/shift.sdc
 	$(call run,views_func_SS,$(VIEW_ENV) CORNER=SS MODE=func SDC=constraints/func.sdc \
