@@ -345,8 +345,39 @@ $(VIEW_LIBS) $(VIEW_SDC) &: $(VIEW_SPEF) scripts/write_views.tcl constraints/fun
 	$(call run,views_shift_SS,$(VIEW_ENV) CORNER=SS MODE=shift SDC=constraints/shift.sdc \
 	  SPEF=$(VIEWS_DIR)/rainstorm_bsc_SS.spef $(OPENROAD) scripts/write_views.tcl)
 
+# Read the views back
+# Fresh sessions read the technology LEF and the abstract, first against the final database and the
+# feed points, then with each mode's models. Any warning there comes from a view, so it fails.
+READBACK_DIR := $(BUILD)/readback
+READBACK_ENV := TECH_LEF=$(STACK_DIR)/asap7_tech_7m.lef LEF=$(VIEWS_DIR)/rainstorm_bsc.lef VIEWS_DIR=$(VIEWS_DIR) \
+                WORK_DIR=$(READBACK_DIR)
+READBACK_OK  := $(READBACK_DIR)/abstract.ok $(READBACK_DIR)/func.ok $(READBACK_DIR)/shift.ok
+
+define no_warnings
+@if grep -E '^\[(WARNING|ERROR)|^(Warning|Error)' $(dir $@)$(1).log; then \
+  echo "$(1): a view read back with warnings or errors"; exit 1; fi
+endef
+
+$(READBACK_DIR)/abstract.ok: $(VIEWS_DIR)/rainstorm_bsc.lef $(FINAL_DB) $(STACK_FILES) $(FEED_POINTS) scripts/read_abstract.tcl
+	@mkdir -p $(READBACK_DIR)
+	$(call run,read_abstract,$(READBACK_ENV) INPUT_DB=$(FINAL_DB) FEED_POINTS=$(FEED_POINTS) $(OPENROAD) scripts/read_abstract.tcl)
+	$(call no_warnings,read_abstract)
+	@touch $@
+
+$(READBACK_DIR)/func.ok: $(VIEWS_DIR)/rainstorm_bsc.lef $(VIEW_LIBS) $(STACK_FILES) scripts/read_timing_views.tcl
+	@mkdir -p $(READBACK_DIR)
+	$(call run,read_func,$(READBACK_ENV) MODE=func CORNERS="$(VIEW_CORNERS)" $(OPENROAD) scripts/read_timing_views.tcl)
+	$(call no_warnings,read_func)
+	@touch $@
+
+$(READBACK_DIR)/shift.ok: $(VIEWS_DIR)/rainstorm_bsc.lef $(VIEW_LIBS) $(STACK_FILES) scripts/read_timing_views.tcl
+	@mkdir -p $(READBACK_DIR)
+	$(call run,read_shift,$(READBACK_ENV) MODE=shift CORNERS=SS $(OPENROAD) scripts/read_timing_views.tcl)
+	$(call no_warnings,read_shift)
+	@touch $@
+
 views: $(FINAL_GDS) $(GDS_LAYERS_OK) $(VIEW_SPEF) $(VIEW_LIBS) $(VIEW_SDC) $(VIEWS_DIR)/rainstorm_bsc.v \
-       $(VIEWS_DIR)/rainstorm_bsc.lef
+       $(VIEWS_DIR)/rainstorm_bsc.lef $(READBACK_OK)
 
 # Full sign-off
 # The build folder is emptied first, so every level is rebuilt from the checkout. Both the
