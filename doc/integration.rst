@@ -11,32 +11,87 @@ specification.
 Views
 =====
 
-``make views`` writes the hand-off views into ``build/views/`` from the final database. The
-sign-off state of these views is given in the README, and no routed view exists yet.
+``make views`` writes the hand-off views from the final database, the GDS into ``build/final/``
+and the rest into ``build/views/``. The sign-off state of these views is given in the README.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 78
 
    * - View
      - Contents
-   * - GDS
-     - layout streamed by KLayout with the kit's layer map, standard cells as instances; the SRAM
-       macro has no layout in the kit and stays an empty cell
-   * - LEF
-     - abstract of the block on M1 to M7, pins and obstructions
-   * - Liberty
-     - one timing model for each corner (SS, TT, FF), each written in a session of its own
-   * - Verilog
-     - the final netlist, with and without physical cells
-   * - SPEF
-     - extracted parasitics; the kit has one set of extraction rules, so the corners share them
-   * - SDC
-     - ``func.sdc`` and ``shift.sdc`` as the block was closed with, without driving cells
+   * - GDS (``rainstorm_bsc.gds``)
+     - layout streamed by KLayout from the final DEF with the reduced technology LEF and the kit's
+       layer map. Standard cells are instances of the kit's cell layouts. The SRAM macro has no
+       layout in the kit and stays an empty cell.
+   * - LEF (``rainstorm_bsc.lef``)
+     - abstract of class BLOCK, as large as the die. The pixel-in pins are on the west edge and the
+       pixel-out pins on the east edge, both on M4. The register port, clocks and resets are on the
+       north edge and the scan ports on the south edge, all on M5. VDD and VSS are the M7 straps of
+       the grid. Obstructions cover the whole die on M1 to M7 and on the threshold-voltage implant
+       layers, so no wire of yours may cross the block.
+   * - Liberty (``rainstorm_bsc_MODE_CORNER.lib``)
+     - one model for each mode and corner: ``func`` at SS, TT and FF, and ``shift`` at SS. Each is
+       written in an OpenROAD session of its own, with the kit's cells of that corner only, the
+       SPEF of the final database, propagated clocks and the mode's SDC without driving cells. It
+       holds the clock-to-output arcs of the outputs, setup and hold of the inputs, and the minimum
+       and maximum latency of the block's clock tree. VDD and VSS appear as inputs without arcs.
+   * - Verilog (``rainstorm_bsc.v``, ``rainstorm_bsc_physical.v``)
+     - the final netlist, and the same with fill, taps and supply connections
+   * - SPEF (``rainstorm_bsc_CORNER.spef``)
+     - parasitics extracted from the final database. The kit has one set of extraction rules, so the
+       three corners hold the same values.
+   * - SDC (``rainstorm_bsc_func.sdc``, ``rainstorm_bsc_shift.sdc``)
+     - the constraints that the block was closed with, as read for the models, without driving
+       cells
+
+The corners are the kit's: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at 0.77 V and
+0 C. In functional mode ``scan_en`` is held at 0, so no arc starts from it. In shift mode
+``scan_en`` is held at 1 and the model is used for the scan ports (``scan_in``, ``scan_out``) at
+100 MHz.
+
+Note that the kit's clock gate models disable their default arc when the test enable is held at 1,
+so that no clock reaches a gated register in shift mode. The views step therefore reads the kit's
+sequential libraries through a copy without that condition, as sign-off does. Without it, run 12's
+shift model held no arc on any scan port.
+
+The SRAM has one timing and power view in the kit, the typical one, and the constraints derate it
+by 10% each way. The port arcs of the models start or end at flops of the kit's cells and do not
+pass through an SRAM. The internal slacks that the views step prints, and the SRAM power in the
+Power grid hand-off table with the IR drops computed from it, rest on that one view and are
+estimates.
 
 The technology LEF of the reduced stack is written at build time by ``scripts/reduce_stack.py``
 from the kit's own LEF. It removes M8, M9, their vias, and V9 with the Pad layer, which only joins
 M9, and changes nothing else. Use the same reduced LEF at the top level.
+
+Checks on the views
+-------------------
+
+``make views`` fails unless every view reads back cleanly:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Step
+     - What must hold
+   * - ``gds_layers``
+     - no shape in any cell of the GDS on V7, M8, V8, M9, V9 or Pad, with the layer numbers taken
+       from the kit's KLayout DRC deck, and shapes on each of M1 to M7
+   * - ``read_abstract``
+     - in a fresh OpenROAD session with the reduced technology LEF, the abstract's size equals the
+       die, each signal pin has the side, layer and shape of its port in the final database, VDD
+       and VSS are M7 straps of that database, every feed point of ``signoff/feed_points.toml`` lies
+       on a pin of its net, and M1 to M7 are obstructed
+   * - ``read_func``, ``read_shift``
+     - in one session for each mode, with the abstract and that mode's models, each model has the
+       abstract's signal pins and directions, a wrapper instance of the block links, and every port
+       that the mode times has an arc at every corner. In functional mode every clock-to-output
+       must also be shorter at TT than at SS, and at FF than at TT.
+
+Any warning or error in a read-back session fails the step. ``make check-gds-layers-fails`` shows
+the GDS check failing on a copy with one M8 shape added.
 
 Clocks and resets
 =================
