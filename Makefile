@@ -382,12 +382,15 @@ views: $(FINAL_GDS) $(GDS_LAYERS_OK) $(VIEW_SPEF) $(VIEW_LIBS) $(VIEW_SDC) $(VIE
 # Full sign-off
 # The build folder is emptied first, so every level is rebuilt from the checkout. Both the
 # sign-off command and the project's own checks run, side by side on the finished views, and
-# either one failing fails the target. Each keeps its output in a log of its own.
+# either one failing fails the target. Each keeps its output in a log of its own. A view that fails
+# its read-back still lets both run on the layout, and fails the target at the end.
 .PHONY: signoff signoff-command signoff-checks
 signoff:
 	rm -rf "$$(readlink -m $(BUILD))"
-	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory -k -j 2 signoff-command signoff-checks
+	status=0; \
+	$(MAKE) --no-print-directory -k views || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-command signoff-checks || status=1; \
+	exit $$status
 
 signoff-command:
 	@mkdir -p $(BUILD)/logs
