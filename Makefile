@@ -295,7 +295,27 @@ $(FINAL_GDS): $(FINAL_DEF) $(CELL_GDS) $(STACK_FILES)
 	  -rd in_def=$(FINAL_DEF) -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd layer_map="" \
 	  -rd tech_file=$(KLAYOUT_LYT) -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py)
 
-gds: $(FINAL_GDS)
+# No shape above M7 in the GDS
+# The check reads every cell under the top, and takes the layer numbers from the kit's DRC deck.
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+DRC_DECK       := $(PLATFORM_DIR)/drc/asap7.lydrc
+GDS_LAYERS_OK  := $(FINAL_DIR)/gds_layers.ok
+
+$(GDS_LAYERS_OK): $(FINAL_GDS) scripts/check_gds_layers.py
+	$(call run,gds_layers,$(KLAYOUT_PYTHON) scripts/check_gds_layers.py $(FINAL_GDS) --deck $(DRC_DECK))
+	@touch $@
+
+gds: $(FINAL_GDS) $(GDS_LAYERS_OK)
+
+# Show that the check catches one M8 shape (80/0 in the kit's numbering) in a copy of the GDS
+.PHONY: check-gds-layers-fails
+check-gds-layers-fails: $(FINAL_GDS)
+	$(KLAYOUT_PYTHON) scripts/add_gds_shape.py $(FINAL_GDS) $(FINAL_DIR)/m8_shape.gds --layer 80 --box 100 100 101 101
+	if $(KLAYOUT_PYTHON) scripts/check_gds_layers.py $(FINAL_DIR)/m8_shape.gds --deck $(DRC_DECK) \
+	  2>&1 | tee $(FINAL_DIR)/m8_shape.log; then \
+	  echo "check-gds-layers-fails: the check passed an M8 shape"; exit 1; fi
+	grep 'FAIL 1 shapes on M8' $(FINAL_DIR)/m8_shape.log
+	@echo "check-gds-layers-fails: the check caught the M8 shape as expected"
 
 # Layout picture for the README, from the final DEF
 picture: $(FINAL_DEF)
@@ -313,7 +333,7 @@ VIEW_SDC     := $(VIEWS_DIR)/rainstorm_bsc_func.sdc $(VIEWS_DIR)/rainstorm_bsc_s
 $(VIEW_SPEF) &: $(FINAL_DB) flow/extract.tcl
 	$(call run,extract,RCX_RULES=$(RCX_RULES) INPUT_DB=$(FINAL_DB) SPEF_FILES="$(VIEW_SPEF)" $(OPENROAD) flow/extract.tcl)
 
-VIEW_ENV := INPUT_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR)
+VIEW_ENV := INPUT_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) LIBERTY_DIR=$(BUILD)/liberty
 
 $(VIEW_LIBS) $(VIEW_SDC) &: $(VIEW_SPEF) scripts/write_views.tcl constraints/func.sdc constraints/shift.sdc
 	$(call run,views_func_SS,$(VIEW_ENV) CORNER=SS MODE=func SDC=constraints/func.sdc \
@@ -325,17 +345,52 @@ $(VIEW_LIBS) $(VIEW_SDC) &: $(VIEW_SPEF) scripts/write_views.tcl constraints/fun
 	$(call run,views_shift_SS,$(VIEW_ENV) CORNER=SS MODE=shift SDC=constraints/shift.sdc \
 	  SPEF=$(VIEWS_DIR)/rainstorm_bsc_SS.spef $(OPENROAD) scripts/write_views.tcl)
 
-views: $(FINAL_GDS) $(VIEW_SPEF) $(VIEW_LIBS) $(VIEW_SDC) $(VIEWS_DIR)/rainstorm_bsc.v $(VIEWS_DIR)/rainstorm_bsc.lef
+# Read the views back
+# Fresh sessions read the technology LEF and the abstract, first against the final database and the
+# feed points, then with each mode's models. Any warning there comes from a view, so it fails.
+READBACK_DIR := $(BUILD)/readback
+READBACK_ENV := TECH_LEF=$(STACK_DIR)/asap7_tech_7m.lef LEF=$(VIEWS_DIR)/rainstorm_bsc.lef VIEWS_DIR=$(VIEWS_DIR) \
+                WORK_DIR=$(READBACK_DIR)
+READBACK_OK  := $(READBACK_DIR)/abstract.ok $(READBACK_DIR)/func.ok $(READBACK_DIR)/shift.ok
+
+define no_warnings
+@if grep -E '^\[(WARNING|ERROR)|^(Warning|Error)' $(dir $@)$(1).log; then \
+  echo "$(1): a view read back with warnings or errors"; exit 1; fi
+endef
+
+$(READBACK_DIR)/abstract.ok: $(VIEWS_DIR)/rainstorm_bsc.lef $(FINAL_DB) $(STACK_FILES) $(FEED_POINTS) scripts/read_abstract.tcl
+	@mkdir -p $(READBACK_DIR)
+	$(call run,read_abstract,$(READBACK_ENV) INPUT_DB=$(FINAL_DB) FEED_POINTS=$(FEED_POINTS) $(OPENROAD) scripts/read_abstract.tcl)
+	$(call no_warnings,read_abstract)
+	@touch $@
+
+$(READBACK_DIR)/func.ok: $(VIEWS_DIR)/rainstorm_bsc.lef $(VIEW_LIBS) $(STACK_FILES) scripts/read_timing_views.tcl
+	@mkdir -p $(READBACK_DIR)
+	$(call run,read_func,$(READBACK_ENV) MODE=func CORNERS="$(VIEW_CORNERS)" $(OPENROAD) scripts/read_timing_views.tcl)
+	$(call no_warnings,read_func)
+	@touch $@
+
+$(READBACK_DIR)/shift.ok: $(VIEWS_DIR)/rainstorm_bsc.lef $(VIEW_LIBS) $(STACK_FILES) scripts/read_timing_views.tcl
+	@mkdir -p $(READBACK_DIR)
+	$(call run,read_shift,$(READBACK_ENV) MODE=shift CORNERS=SS $(OPENROAD) scripts/read_timing_views.tcl)
+	$(call no_warnings,read_shift)
+	@touch $@
+
+views: $(FINAL_GDS) $(GDS_LAYERS_OK) $(VIEW_SPEF) $(VIEW_LIBS) $(VIEW_SDC) $(VIEWS_DIR)/rainstorm_bsc.v \
+       $(VIEWS_DIR)/rainstorm_bsc.lef $(READBACK_OK)
 
 # Full sign-off
 # The build folder is emptied first, so every level is rebuilt from the checkout. Both the
 # sign-off command and the project's own checks run, side by side on the finished views, and
-# either one failing fails the target. Each keeps its output in a log of its own.
+# either one failing fails the target. Each keeps its output in a log of its own. A view that fails
+# its read-back still lets both run on the layout, and fails the target at the end.
 .PHONY: signoff signoff-command signoff-checks
 signoff:
 	rm -rf "$$(readlink -m $(BUILD))"
-	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory -k -j 2 signoff-command signoff-checks
+	status=0; \
+	$(MAKE) --no-print-directory -k views || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-command signoff-checks || status=1; \
+	exit $$status
 
 signoff-command:
 	@mkdir -p $(BUILD)/logs
