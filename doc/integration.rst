@@ -70,7 +70,34 @@ The technology LEF of the reduced stack is written at build time by ``scripts/re
 from the kit's own LEF. It removes M8, M9, their vias, and V9 with the Pad layer, which only joins
 M9, and changes nothing else. Use the same reduced LEF at the top level.
 
-<<<<<<< ours
+Checks on the views
+-------------------
+
+``make views`` fails unless every view reads back cleanly:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Step
+     - What must hold
+   * - ``gds_layers``
+     - no shape in any cell of the GDS on V7, M8, V8, M9, V9 or Pad, with the layer numbers taken
+       from the kit's KLayout DRC deck, and shapes on each of M1 to M7
+   * - ``read_abstract``
+     - in a fresh OpenROAD session with the reduced technology LEF, the abstract's size equals the
+       die, each signal pin has the side, layer and shape of its port in the final database, VDD
+       and VSS are M7 straps of that database, every feed point of ``signoff/feed_points.toml`` lies
+       on a pin of its net, and M1 to M7 are obstructed
+   * - ``read_func``, ``read_shift``
+     - in one session for each mode, with the abstract and that mode's models, each model has the
+       abstract's signal pins and directions, a wrapper instance of the block links, and every port
+       that the mode times has an arc at every corner. In functional mode every clock-to-output
+       must also be shorter at TT than at SS, and at FF than at TT.
+
+Any warning or error in a read-back session fails the step. ``make check-gds-layers-fails`` shows
+the GDS check failing on a copy with one M8 shape added.
+
 Outline and pins
 ================
 
@@ -234,38 +261,6 @@ Resets
 
 Both resets are active low and asserted asynchronously. Each is released through a two-flop
 synchronizer in its own domain.
-=======
-Checks on the views
--------------------
-
-``make views`` fails unless every view reads back cleanly:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
-
-   * - Step
-     - What must hold
-   * - ``gds_layers``
-     - no shape in any cell of the GDS on V7, M8, V8, M9, V9 or Pad, with the layer numbers taken
-       from the kit's KLayout DRC deck, and shapes on each of M1 to M7
-   * - ``read_abstract``
-     - in a fresh OpenROAD session with the reduced technology LEF, the abstract's size equals the
-       die, each signal pin has the side, layer and shape of its port in the final database, VDD
-       and VSS are M7 straps of that database, every feed point of ``signoff/feed_points.toml`` lies
-       on a pin of its net, and M1 to M7 are obstructed
-   * - ``read_func``, ``read_shift``
-     - in one session for each mode, with the abstract and that mode's models, each model has the
-       abstract's signal pins and directions, a wrapper instance of the block links, and every port
-       that the mode times has an arc at every corner. In functional mode every clock-to-output
-       must also be shorter at TT than at SS, and at FF than at TT.
-
-Any warning or error in a read-back session fails the step. ``make check-gds-layers-fails`` shows
-the GDS check failing on a copy with one M8 shape added.
-
-Clocks and resets
-=================
->>>>>>> theirs
 
 .. list-table::
    :header-rows: 1
