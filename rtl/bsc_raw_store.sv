@@ -31,7 +31,6 @@ module bsc_raw_store
   logic [COL_W-1:0]    s1_col;
   logic [BEAT_W-1:0]   s1_pix;
   logic                s1_live;
-  logic [14:0]         s1_src;
   logic [1:0]          s1_wr_macro;
   logic                read_data_valid;
 
@@ -44,8 +43,20 @@ module bsc_raw_store
       s1_col <= beat_col;
       s1_pix <= beat_pix;
       s1_live <= pass_live;
-      s1_src <= raw_src;
       s1_wr_macro <= raw_wr_macro;
+    end
+
+  // Window selects, a source for each row and a one-hot beat for each word
+  // Keep every copy, because flat synthesis merges equal registers into one flop whose fanout spans
+  // the window. The beat is one-hot so that no other unit's beat column equals it and merges in.
+  logic [14:0] s1_src;
+  logic [15:0] s1_word_beat;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    if (beat_valid) begin
+      s1_src <= raw_src;
+      s1_word_beat <= {4{4'(1) << beat_col[1:0]}};
     end
 
   always_ff @(posedge clk)
@@ -126,6 +137,19 @@ module bsc_raw_store
       for (int m = 0; m < 4; m++)
         word_held[m] <= macro_rdata[m][WORD_W-1:0];
 
+  // Pick the beat of each word
+  // Every word is read at a fixed index. A read indexed by the source would become a memory read
+  // port, and synthesis would move the source copies into it as new address flops, not kept.
+  logic [4*BEAT_W-1:0] word_beats;
+
+  always_comb
+    for (int m = 0; m < 4; m++) begin
+      word_beats[BEAT_W*m +: BEAT_W] = '0;
+      for (int j = 0; j < 4; j++)
+        word_beats[BEAT_W*m +: BEAT_W] = word_beats[BEAT_W*m +: BEAT_W]
+                                       | ({BEAT_W{s1_word_beat[4*m + j]}} & word_held[m][BEAT_W*j +: BEAT_W]);
+    end
+
   // Select the five window rows of this beat
   logic [5*BEAT_W-1:0] rows_next;
   logic [2:0]          source;
@@ -136,7 +160,7 @@ module bsc_raw_store
       if (source[2])
         rows_next[BEAT_W*k +: BEAT_W] = s1_pix;
       else
-        rows_next[BEAT_W*k +: BEAT_W] = word_held[source[1:0]][BEAT_W*s1_col[1:0] +: BEAT_W];
+        rows_next[BEAT_W*k +: BEAT_W] = word_beats[BEAT_W*source[1:0] +: BEAT_W];
     end
 
   always_ff @(posedge clk)
