@@ -103,13 +103,43 @@ the frozen netlist is:
 | die, with a 2.16 um margin | 284.472 x 179.820 um |
 | die_area_um2 as signoff reports it | 51,153.8 um2 (run 11) |
 
+One change has followed the freeze, in the raw store's window selects (commit 410be26). Its reason
+is the setup reports of runs 11 and 12. After run 12's routing, every endpoint worse than -10 ps
+was a window register (`u_luma_est.win_rows`, loaded by the raw store) behind one of a few shared
+select registers (`_132241_` to `_132249_`), and run 11's worst path before its ECO was of the
+same kind. Synthesis had built these selects itself. It read the row sources as a memory read
+port and made them the port's address flops, and it merged equal flops, so one flop for each beat
+column bit served the window, the luma estimator and the luma store. Each window row now has its
+own source register, each raw word has its own one-hot beat register, and a keep attribute stops
+synthesis from merging them. The bench, coverage, mutants, model tests, latency check and reset
+check passed on it. Fanout is counted in the synthesized netlist, as the cells that each select
+drives through its buffers.
+
+| select | before | after |
+|---|---|---|
+| row source, macro bits | 9 flops made by synthesis, one of them for two rows, 192 to 576 loads through 21 to 64 buffers | 10 kept flops (`s1_src`), one row each, 48 or 96 loads through 5 or 11 buffers |
+| row source, live bit | 3 flops, one of them for rows 1 to 3 (144 loads) | 5 kept flops, 48 loads each |
+| beat column | 2 flops shared with two other units, 246 and 486 loads through 27 and 54 buffers | 16 kept one-hot flops (`s1_word_beat`), 24 loads each through 2 buffers |
+| cells after synthesis | 74,354 (22,439.0 um2 with the macros) | 71,842 (22,224.9 um2) |
+
+The beat is now picked once for each word instead of once for each row, which removes 214 um2 of
+cells. The floorplan derives the outline from the synthesized netlist, so the outline moves too,
+to a core of 279.342 x 174.420 um and a die of 283.662 x 178.740 um (50,701.7 um2). That is below
+the die_area_um2 band of the locked limits (50,900 to 51,160 um2), and the outline must be fixed
+again before the next full run. Within the frozen outline the cells and macros would fill about
+47.6% of the core, outside the floorplan check's 48 +- 0.25%. No placement or routing has run on
+this change yet, so its effect on setup is not measured.
+
 ## What is open
 
 - Setup: -41.4 ps at SS on 96 endpoints after run 11's ECO (the horizontal scaler's accumulator,
   the luma estimator's window behind its shift select, the ratio lanes). The flow repaired setup
   only on placement estimates; run 12 repairs it on the global routes as well and came to -1.5 ps
   before its ECO's routing, but -54.8 ps after it, all on the window registers behind their
-  shared select registers, whose fanout is the next change to weigh.
+  shared select registers. Commit 410be26 gives those selects their own registers (RTL freeze),
+  and no layout has run on it yet.
+- Outline: on the netlist of commit 410be26 the floorplan derives a die of 50,701.7 um2, below
+  the locked band of 50,900 to 51,160 um2, so the outline must be fixed again (RTL freeze).
 - Hold: -10.6 ps at FF on 17 endpoints, mostly scan inputs, after the ECO's full reroute. The ECO
   plans its hold buffers with estimated wires for the new nets and then routes every net again,
   which moved endpoints by up to 16 ps; a hold margin that covers that, or a second hold round on
