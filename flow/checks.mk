@@ -169,6 +169,13 @@ check-utilization-fails:
 	  echo "check-utilization-fails: the check passed a floorplan without one macro"; exit 1; fi
 	grep 'CHECK utilization FAIL.*outside the tolerance' $(CHECKS_DIR)/utilization_fails/check.log
 	@echo "check-utilization-fails: the check caught the missing macro as expected"
+	echo 'read_db $(UTILIZATION_DB); set block [ord::get_db_block]; set die [$$block getDieArea]; set rect [odb::Rect]; $$rect init 0 0 [$$die xMax] [expr {[$$die yMax] + 2700}]; $$block setDieArea $$rect; write_db $(CHECKS_DIR)/utilization_fails/taller_die.odb' \
+	  | $(CHECKS_OPENROAD)
+	if $(PYTHON) scripts/checks/utilization.py $(CHECKS_DIR)/utilization_fails/taller_die.odb --settings flow/settings.mk \
+	  --out $(CHECKS_DIR)/utilization_fails 2>&1 | tee $(CHECKS_DIR)/utilization_fails/ratio.log; then \
+	  echo "check-utilization-fails: the check passed a die 2 um too tall"; exit 1; fi
+	grep 'CHECK utilization FAIL.*not 1.6:1 within one row pair' $(CHECKS_DIR)/utilization_fails/ratio.log
+	@echo "check-utilization-fails: the check caught the die 2 um too tall as expected"
 
 # Routed checks
 # They read the final database and the SPEF extracted from it, {corner} standing for SS, TT or FF.

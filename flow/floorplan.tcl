@@ -40,9 +40,10 @@ foreach inst $candidates {
 puts [format "floorplan: %.1f um2 of cells, %.1f um2 of macros, %.1f um2 from %d scan swaps" \
   $cell_area $macro_area $scan_growth [llength $candidates]]
 
-# Size the core
-# The height is a whole number of row pairs so that every row has both rails, and the width is a
-# whole number of sites.
+# Check the fixed core
+# The outline was fixed at RTL freeze from the frozen netlist at the starting utilization, and no
+# longer follows the netlist. Its height must be whole row pairs, so that every row has both rails,
+# and its width whole sites.
 foreach library [$db getLibs] {
   set site [$library findSite asap7sc7p5t]
   if {$site ne "NULL"} {
@@ -51,9 +52,13 @@ foreach library [$db getLibs] {
 }
 set site_width [expr {[$site getWidth] / 1000.0}]
 set row_pair [expr {2 * [$site getHeight] / 1000.0}]
-set core_area [expr {($cell_area + $scan_growth + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_height [expr {round(sqrt($core_area / $::env(CORE_ASPECT)) / $row_pair) * $row_pair}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+foreach {size step} [list $core_width $site_width $core_height $row_pair] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    error "floorplan: $size um is not a whole number of $step um steps"
+  }
+}
 puts [format "floorplan: core %.3f x %.3f um at %.2f%%" $core_width $core_height \
   [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]]
 

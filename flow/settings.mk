@@ -4,11 +4,17 @@
 export THREADS := 4
 
 # Floorplan
-# The core holds standard cells and macros at 48%, with the swap to scan flops counted in.
+# The outline is fixed at RTL freeze. The die is 285.984 x 178.740 um, 1.6:1, and the core inside
+# the 2.16 um margin holds the frozen netlist's cells and macros at 48%, with the swap to scan
+# flops counted in (10,961.1 um2 of cells and 12,640.3 um2 of macros in 49,128 um2).
 export CORE_UTILIZATION := 48
-export CORE_ASPECT      := 1.6
+export CORE_WIDTH       := 281.664
+export CORE_HEIGHT      := 174.420
 export CORE_MARGIN      := 2.16
-export CORE_UTILIZATION_TOLERANCE := 0.25
+# The frozen netlist filled this outline to 48.04%. The window select change after freeze took
+# 214 um2 of cells off, to 47.61% on the scan-swapped floorplan, and the fixed outline does not
+# follow it, so the tolerance admits half a point.
+export CORE_UTILIZATION_TOLERANCE := 0.5
 
 # Macro row
 # A channel between two pin edges holds two macros' capture registers (up to 2 x 128 scan flops of

@@ -29,7 +29,9 @@ close $settings_file
 
 # Hold the settings to the targets
 expect {[dict get $settings CORE_UTILIZATION] == 48} "utilization setting is 48%"
-expect {[dict get $settings CORE_ASPECT] == 1.6} "aspect setting is 1.6"
+set die_width [expr {[dict get $settings CORE_WIDTH] + 2 * [dict get $settings CORE_MARGIN]}]
+set die_height [expr {[dict get $settings CORE_HEIGHT] + 2 * [dict get $settings CORE_MARGIN]}]
+expect {abs($die_width / 1.6 - $die_height) <= 0.54} "die outline is 1.6:1 within one row pair"
 expect {[dict get $settings MAX_ROUTING_LAYER] eq "M7"} "top routing layer setting is M7"
 expect {[dict get $settings SCAN_CHAINS] == 8} "eight scan chains are set"
 expect {[dict get $settings M7_STRAP_PITCH] == 30} "M7 straps are set 30 um apart"

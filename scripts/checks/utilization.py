@@ -16,6 +16,8 @@ finish = CHECK.finish
 progress = CHECK.progress
 ROOT = Path(__file__).resolve().parents[2]
 TARGET = 48.0
+DIE_RATIO = 1.6
+ROW_PAIR_UM = 0.54
 TIMEOUT_S = 120
 
 # Print the core and the area of every instance by master type
@@ -24,6 +26,8 @@ read_db {db}
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 puts "CORE [$block getDbUnitsPerMicron] [$core dx] [$core dy]"
+set die [$block getDieArea]
+puts "DIE [$die dx] [$die dy]"
 foreach inst [$block getInsts] {{
   set master [$inst getMaster]
   puts "INST [$master getType] [$master getWidth] [$master getHeight]"
@@ -81,6 +85,10 @@ def main():
     if result.returncode != 0 or not core:
         finish(False, f"openroad could not read {database} (see openroad.log)")
     dbu, core_width, core_height = map(int, core.groups())
+    die = re.search(r"^DIE (\d+) (\d+)$", result.stdout, re.M)
+    if not die:
+        finish(False, f"openroad printed no die for {database} (see openroad.log)")
+    die_width, die_height = (int(size) / dbu for size in die.groups())
 
     # Sum the areas
     areas = Counter()
@@ -106,11 +114,20 @@ def main():
     for part in ("standard cells", "taps", "macros"):
         progress(f"{part:<15} {counts[part]:>7} {areas[part]:>10.1f} um2 {100 * areas[part] / core_area:>7.3f}%")
 
-    # Judge
+    # Judge the outline
+    # The die must be 1.6:1 to within one row pair of height.
+    progress(f"die {die_width:.3f} x {die_height:.3f} um, {die_width * die_height:.1f} um2, "
+             f"ratio {die_width / die_height:.4f}:1")
+    if abs(die_width / DIE_RATIO - die_height) > ROW_PAIR_UM:
+        finish(False, f"die {die_width:.3f} x {die_height:.3f} um is {die_width / die_height:.4f}:1, "
+                      f"not {DIE_RATIO}:1 within one row pair")
+
+    # Judge the utilization
     utilization = 100 * sum(areas.values()) / core_area
     without_taps = 100 * (areas["standard cells"] + areas["macros"]) / core_area
     progress(f"without taps {without_taps:.3f}%")
-    figure = f"utilization {utilization:.2f}% of the core in cells, taps and macros ({TARGET:.0f} +- {allowed})"
+    figure = f"utilization {utilization:.2f}% of the core in cells, taps and macros ({TARGET:.0f} +- {allowed}), " \
+             f"die {die_width / die_height:.4f}:1"
     if abs(utilization - TARGET) > allowed:
         finish(False, f"{figure}, outside the tolerance")
     finish(True, figure)
