@@ -208,8 +208,10 @@ LATE_ENV        := DONT_USE_CELLS="$(DONT_USE_CELLS)" RCX_RULES=$(RCX_RULES)
 .PHONY: cts route eco final views gds signoff
 
 $(CTS_DIR)/cts.stamp: $(DETAIL_PLACE_DB) FORCE
-	$(call stamp,$(DETAIL_PLACE_DB) flow/cts.tcl flow/balance_tree.tcl $(CORNER_INPUTS),$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_WIRE_LAYER) \
-	  $(MIN_CLOCK_LAYER) $(CLOCK_PAD_BUFFER) $(CLOCK_PAD_TOLERANCE) $(CLOCK_PAD_ROUNDS) $(MACRO_CLOCK_BUFFER) $(MACRO_CLOCK_BUFFER_DELAY) $(MACRO_CLOCK_LEAD) $(MACRO_CLOCK_REACH) \
+	$(call stamp,$(DETAIL_PLACE_DB) flow/cts.tcl flow/split_gates.tcl flow/balance_tree.tcl $(CORNER_INPUTS),$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_WIRE_LAYER) \
+	  $(MIN_CLOCK_LAYER) $(CLOCK_GATE_GROUP) $(CLOCK_GATE_SPAN) $(CLOCK_GATE_CELLS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
+	  $(CLOCK_GATE_LADDER) $(CLOCK_GATE_SIZE_ROUNDS) $(CLOCK_MOVE_MAX) \
+	  $(CLOCK_PAD_BUFFER) $(CLOCK_PAD_TOLERANCE) $(CLOCK_PAD_WINDOW) $(CLOCK_PAD_ROUNDS) $(MACRO_CLOCK_BUFFER) $(MACRO_CLOCK_BUFFER_DELAY) $(MACRO_CLOCK_LEAD) $(MACRO_CLOCK_REACH) $(MACRO_CLOCK_SPAN) \
 	  $(DONT_USE_CELLS))
 
 $(TREE_DB): $(CTS_DIR)/cts.stamp
@@ -217,7 +219,7 @@ $(TREE_DB): $(CTS_DIR)/cts.stamp
 	$(call no_unmatched,cts)
 
 $(CTS_DIR)/cts_repair.stamp: $(TREE_DB) $(CHAIN_LIST) FORCE
-	$(call stamp,$(TREE_DB) $(CHAIN_LIST) flow/cts_repair.tcl flow/scan_order.tcl $(CORNER_INPUTS),$(SETUP_MARGIN) $(HOLD_MARGIN) $(CTS_REPAIR_TNS) \
+	$(call stamp,$(TREE_DB) $(CHAIN_LIST) flow/cts_repair.tcl flow/scan_order.tcl $(CORNER_INPUTS),$(CTS_SETUP_MARGIN) $(HOLD_MARGIN) $(CTS_REPAIR_TNS) \
 	  $(CTS_SETUP_ITERATIONS) $(DONT_USE_CELLS))
 
 # The repair first orders the scan chains leaf by leaf on the tree (flow/scan_order.tcl), and
@@ -233,7 +235,7 @@ global-route: $(GLOBAL_ROUTE_DB)
 
 $(ROUTE_DIR)/global_route.stamp: $(CTS_DB) FORCE
 	$(call stamp,$(CTS_DB) flow/global_route.tcl $(CORNER_INPUTS),$(GRT_LAYER_ADJUSTMENTS) $(GRT_OVERFLOW_MAX) \
-	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(SETUP_MARGIN) $(GRT_REPAIR_TNS) $(GRT_SETUP_ITERATIONS) \
+	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(SETUP_MARGIN) $(HOLD_MARGIN) $(GRT_REPAIR_TNS) $(GRT_SETUP_ITERATIONS) \
 	  $(DONT_USE_CELLS))
 
 $(GLOBAL_ROUTE_DB): $(ROUTE_DIR)/global_route.stamp

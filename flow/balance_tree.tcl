@@ -132,12 +132,63 @@ namespace eval balance_tree {
     return $high
   }
 
+  # Step each clock gate along the ladder of CLOCK_GATE_LADDER, weaker where its registers end
+  # early and stronger where they end late, towards the median of the groups' latest registers.
+  # A step changes the gate's delay by its own drive, so the registers move with no cell added.
+  proc size_gates {} {
+    variable block
+    set ladder $::env(CLOCK_GATE_LADDER)
+    set tolerance $::env(CLOCK_PAD_TOLERANCE)
+    for {set round 1} {$round <= $::env(CLOCK_GATE_SIZE_ROUNDS)} {incr round} {
+      set groups [groups gate]
+      set lates {}
+      dict for {key value} $groups {
+        lappend lates [tcl::mathfunc::max {*}[lindex $value 1]]
+      }
+      set lates [lsort -real $lates]
+      set target [lindex $lates [expr {[llength $lates] / 2}]]
+      set weaker 0
+      set stronger 0
+      dict for {key value} $groups {
+        set inst [$block findInst $key]
+        if {$inst eq "NULL" || ![string match ICG* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set late [tcl::mathfunc::max {*}[lindex $value 1]]
+        set step [lsearch -exact $ladder [[$inst getMaster] getName]]
+        if {$step < 0} {
+          continue
+        }
+        # Never go below the size that the gate's register count asks for, to keep its slew
+        set floor [lsearch -exact $ladder [[split_gates::master_for [llength [lindex $value 1]] \
+          [split_gates::masters]] getName]]
+        if {$late < $target - $tolerance && $step > max(0, $floor)} {
+          $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step - 1}]]]
+          incr weaker
+        } elseif {$late > $target + $tolerance && $step < [llength $ladder] - 1} {
+          $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
+          incr stronger
+        }
+      }
+      puts [format "balance: gate sizing round %d: target %.1f ps, %d gates weaker, %d stronger" \
+        $round $target $weaker $stronger]
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      if {$weaker + $stronger == 0} {
+        break
+      }
+    }
+    summary "after gate sizing" [groups gate]
+  }
+
   proc run {} {
     variable block
     set buffer $::env(CLOCK_PAD_BUFFER)
     set tolerance $::env(CLOCK_PAD_TOLERANCE)
+    summary "before gate sizing" [groups gate]
+    size_gates
     set groups [groups gate]
-    set target [summary "before" $groups]
+    set target [expr {[summary "before" $groups] - $::env(CLOCK_PAD_WINDOW)}]
     # Pad whole gate subtrees in the first round and single leaf buffers after it. The first
     # round stops short of the target, and the later ones add a buffer where over three
     # quarters of one is still missing. The delay of one buffer is refined from each round.

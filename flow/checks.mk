@@ -16,8 +16,9 @@ checks: check-reset-x check-reset-x-netlist check-latency check-gated-flops chec
         check-grid-share check-utilization
 checks-fails: check-reset-x-fails check-latency-fails check-gated-flops-fails check-slvt-share-fails \
               check-grid-share-fails check-utilization-fails
-checks-layout: check-scan-shift check-idle-power check-clock-skew check-ir-table
-checks-layout-fails: check-scan-shift-fails check-idle-power-fails check-clock-skew-fails check-ir-table-fails
+checks-layout: check-scan-shift check-idle-power check-clock-skew-tree check-clock-skew check-ir-table
+checks-layout-fails: check-scan-shift-fails check-idle-power-fails check-clock-skew-tree-fails check-clock-skew-fails \
+  check-ir-table-fails
 
 # Four-state reset run
 check-reset-x:
@@ -188,7 +189,8 @@ CHECK_RC            ?= $(BUILD)/platform/setRC.tcl
 FEED_POINTS         ?= signoff/feed_points.toml
 FEED_POINT_PITCH    ?= 30
 
-.PHONY: feed-points check-clock-skew check-clock-skew-fails check-ir-table check-ir-table-fails
+.PHONY: feed-points check-clock-skew check-clock-skew-fails check-clock-skew-tree check-clock-skew-tree-fails \
+  check-ir-table check-ir-table-fails
 
 # Supply feed points on the M7 straps
 feed-points:
@@ -217,6 +219,32 @@ check-clock-skew-fails:
 	grep 'CHECK clock_skew FAIL.*over 80 ps' $(CHECKS_DIR)/clock_skew_fails/check.log
 	test $$(grep -c 'latest .* at u_raw_store.u_raw_sram0.u_macro/clk' $(CHECKS_DIR)/clock_skew_fails/check.log) -eq 3
 	@echo "check-clock-skew-fails: the check caught the late SRAM clock at every corner as expected"
+
+# Clock skew after the tree's last legalisation
+# The tree's cells are locked from the clock-tree stage on, so the repaired database holds the tree
+# as it is routed. Judged on placement estimates at 60 ps, which leaves 20 ps of the 80 ps window
+# for routing.
+TREE_DB_CHECKED ?= $(CTS_DB)
+TREE_SKEW_MAX   := 60
+
+check-clock-skew-tree:
+	$(PYTHON) scripts/checks/clock_skew.py --db $(TREE_DB_CHECKED) --placement --rc $(CHECK_RC) \
+	  --limit $(TREE_SKEW_MAX) --out $(CHECKS_DIR)/clock_skew_tree
+
+# Show that the tree check catches a late SRAM clock
+check-clock-skew-tree-fails:
+	@mkdir -p $(CHECKS_DIR)/clock_skew_tree_fails
+	INPUT_DB=$(TREE_DB_CHECKED) OUTPUT_DB=$(CHECKS_DIR)/clock_skew_tree_fails/late_sram_clock.odb \
+	  OUTPUT_SPEF=$(CHECKS_DIR)/clock_skew_tree_fails/late_sram_clock.spef RC=$(CHECK_RC) \
+	  MACRO=u_raw_store.u_raw_sram0.u_macro STAGES=12 BUFFER=BUFx2_ASAP7_75t_R \
+	  $(CHECKS_OPENROAD) scripts/checks/delay_sram_clock.tcl
+	if $(PYTHON) scripts/checks/clock_skew.py --db $(CHECKS_DIR)/clock_skew_tree_fails/late_sram_clock.odb \
+	  --placement --rc $(CHECK_RC) --limit $(TREE_SKEW_MAX) \
+	  --out $(CHECKS_DIR)/clock_skew_tree_fails 2>&1 | tee $(CHECKS_DIR)/clock_skew_tree_fails/check.log; then \
+	  echo "check-clock-skew-tree-fails: the check passed a late SRAM clock"; exit 1; fi
+	grep 'CHECK clock_skew FAIL.*over 60 ps' $(CHECKS_DIR)/clock_skew_tree_fails/check.log
+	test $$(grep -c 'latest .* at u_raw_store.u_raw_sram0.u_macro/clk' $(CHECKS_DIR)/clock_skew_tree_fails/check.log) -eq 3
+	@echo "check-clock-skew-tree-fails: the check caught the late SRAM clock at every corner as expected"
 
 # Static IR drop per rail and the power hand-off table
 check-ir-table:

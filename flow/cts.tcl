@@ -19,12 +19,24 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_pins] SRAM clock pins lifted"
 
+# Split the large clock gates
+source $::env(FLOW_DIR)/split_gates.tcl
+split_gates::run
+detailed_placement
+
 # Build the tree
+# The tree reaches the clock gates and the few ungated registers only. Below each gate its own
+# registers hang on the gate's output with no buffer, so every gated branch has the same depth, and
+# the gates are sized afterwards to even out what remains (flow/balance_tree.tcl).
 estimate_parasitics -placement
 clock_tree_synthesis \
+  -clk_nets {clk_pix clk_cfg} \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -no_insertion_delay \
   -dont_use_dummy_load \
   -repair_clock_nets
 
@@ -89,13 +101,17 @@ while {[llength $queue]} {
 puts "cts: [llength $candidates] ungated tree nets under clk_pix"
 
 # Drive each SRAM clock pin from a buffer of its own
-# The buffer hangs on the tree net within reach whose arrival comes nearest the target less the
-# buffer delay, and is placed beside that net's driver. The target is a set lead ahead of the mean
-# register arrival, so the clock covers most of the macro hold time.
-set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
-foreach pin $macro_pins {
-  set macro [[$pin getInst] getName]
-  lassign [$pin getAvgXY] found x y
+# The buffer hangs on the tree net within reach whose arrival, plus the buffer's delay, comes
+# nearest the target, and is placed beside that net's driver. The target is a set lead ahead of
+# the mean register arrival, so the clock covers most of the macro hold time, but no more than
+# MACRO_CLOCK_SPAN ahead of the latest register, so the pins stay inside the skew window. The
+# first pick assumes MACRO_CLOCK_BUFFER_DELAY; the second takes each buffer's timed delay, and a pin
+# still early after that gets small buffers ahead of its own.
+set latest [tcl::mathfunc::max {*}$arrivals]
+set target [expr {max($mean - $::env(MACRO_CLOCK_LEAD), $latest - $::env(MACRO_CLOCK_SPAN))}]
+puts [format "cts: SRAM clock target %.1f ps at SS" $target]
+
+proc pick_net {x y delay target candidates} {
   set best ""
   set best_error 1e12
   foreach candidate $candidates {
@@ -105,34 +121,123 @@ foreach pin $macro_pins {
     if {$distance > $::env(MACRO_CLOCK_REACH)} {
       continue
     }
-    set error [expr {abs($time + $::env(MACRO_CLOCK_BUFFER_DELAY) - $target)}]
+    set error [expr {abs($time + $delay - $target)}]
     if {$error < $best_error} {
       set best $candidate
       set best_error $error
     }
   }
+  return $best
+}
+
+proc hang_buffer {buffer candidate} {
+  lassign $candidate net driver time
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  lassign [$driver getAvgXY] found driver_x driver_y
+  $buffer setLocation $driver_x $driver_y
+  $buffer setPlacementStatus PLACED
+}
+
+set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set macro_buffers {}
+foreach pin $macro_pins {
+  set macro [[$pin getInst] getName]
+  lassign [$pin getAvgXY] found x y
+  set best [pick_net $x $y $::env(MACRO_CLOCK_BUFFER_DELAY) $target $candidates]
   if {$best eq ""} {
     error "cts: no clk_pix tree net within $::env(MACRO_CLOCK_REACH) um of $macro"
   }
-  lassign $best net driver time
 
   # Insert the buffer
   set name [string map {. _} [regsub {\.u_macro$} $macro {}]]_clock_buffer
   set buffer [odb::dbInst_create $block $buffer_master $name]
   set buffer_net [odb::dbNet_create $block ${name}_out]
   $buffer_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffer_net
   $pin connect $buffer_net
-  lassign [$driver getAvgXY] found driver_x driver_y
-  $buffer setLocation $driver_x $driver_y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s/clk through %s from %s, %.1f ps at the driver against %.1f ps" \
-    $macro $name [$net getName] $time [expr {$target - $::env(MACRO_CLOCK_BUFFER_DELAY)}]]
+  hang_buffer $buffer $best
+  lappend macro_buffers [list $pin $buffer $x $y]
+}
+
+# Pick again with each buffer's own delay
+# The delay follows the buffer to its new driver, so the pick is repeated with each new delay.
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  foreach entry $macro_buffers {
+    lassign $entry pin buffer x y
+    set driver_time [arrival [sta::find_pin [$buffer getName]/A]]
+    set delay [expr {[arrival [sta::find_pin [[$pin getInst] getName]/clk]] - $driver_time}]
+    hang_buffer $buffer [pick_net $x $y $delay $target $candidates]
+  }
+}
+
+# Pad the pins that are still early
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set step 18.0
+foreach entry $macro_buffers {
+  lassign $entry pin buffer x y
+  set macro [[$pin getInst] getName]
+  set time [arrival [sta::find_pin $macro/clk]]
+  set count [expr {int(round(($target - $time) / $step))}]
+  lassign [[$buffer findITerm A] getAvgXY] found buffer_x buffer_y
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $::env(CLOCK_PAD_BUFFER) -load_pins [sta::find_pin [$buffer getName]/A] \
+      -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]] \
+      -buffer_name [$buffer getName]_pad -net_name [$buffer getName]_pad_net
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  puts [format "cts: %s/clk through %s from %s with %d pad buffers, %.1f ps against %.1f ps at SS" \
+    $macro [$buffer getName] [[[$buffer findITerm A] getNet] getName] [expr {max($count, 0)}] \
+    [arrival [sta::find_pin $macro/clk]] $target]
+}
+foreach net [$block getNets] {
+  if {[string match *_clock_buffer_pad_net* [$net getName]]} {
+    $net setSigType CLOCK
+  }
 }
 
 # Legalise the tree buffers
+# Each tree cell's move in this legalisation is reported, and every tree cell is then fixed, so
+# that no later legalisation moves it.
+set tree_cells {}
+foreach inst [$block getInsts] {
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$output ne "" && [$output getSigType] eq "CLOCK" && ![[$inst getMaster] isBlock]} {
+    lappend tree_cells [list $inst {*}[$inst getLocation]]
+  }
+}
 detailed_placement
+set moved 0
+set farthest 0.0
+set farthest_name ""
+foreach cell $tree_cells {
+  lassign $cell inst x y
+  lassign [$inst getLocation] new_x new_y
+  set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / 1000.0}]
+  if {$distance > 0} {
+    incr moved
+  }
+  if {$distance > $farthest} {
+    set farthest $distance
+    set farthest_name [$inst getName]
+  }
+  $inst setPlacementStatus FIRM
+}
+puts [format "cts: %d tree cells, %d moved by legalisation, farthest %.2f um (%s), all fixed from here" \
+  [llength $tree_cells] $moved $farthest $farthest_name]
+if {$farthest > $::env(CLOCK_MOVE_MAX)} {
+  puts [format "cts: a tree cell moved %.2f um, more than %.1f um" $farthest $::env(CLOCK_MOVE_MAX)]
+}
 
 write_db $::env(OUTPUT_DB)
 puts "cts: wrote $::env(OUTPUT_DB)"

@@ -45,7 +45,7 @@ proc report_macro_clocks {} {
 report_macro_clocks
 
 # Repair setup at SS
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) \
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) \
   -max_iterations $::env(CTS_SETUP_ITERATIONS)
 report_corners cts_after_setup_repair
 

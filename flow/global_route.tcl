@@ -42,6 +42,12 @@ report_corners global_route_before_repair
 global_route -start_incremental -allow_congestion
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(GRT_REPAIR_TNS) \
   -max_iterations $::env(GRT_SETUP_ITERATIONS)
+
+# Repair hold on the routed guides
+# In run 12 hold fell from +4.3 to -21.2 ps at FF between placement estimates and the global
+# routes, on a few SRAM read paths, and the routed block read -19.0 ps, so the misses are taken
+# here rather than left to the ECO.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report

@@ -51,29 +51,56 @@ export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
 
 # Clock tree
+# Each clock gate drives at most this many registers, through a copy of its own where the RTL's
+# enable reaches more, and is sized by its count (up to 8, 16 and 24 registers).
+export CLOCK_GATE_GROUP := 24
+# A gate's group is halved until its box spans at most this many um, width and height together.
+export CLOCK_GATE_SPAN  := 40
+export CLOCK_GATE_CELLS := 8 ICGx1_ASAP7_75t_L 16 ICGx2_ASAP7_75t_L 24 ICGx3_ASAP7_75t_L
 # The tree is built from LVT buffers, the flavour of the flops. Clock wires are estimated on M5,
 # and the tree is routed from M4 up.
 export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 export CTS_BUFFERS     := BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_WIRE_LAYER  := M5
 export MIN_CLOCK_LAYER := M4
-# After the tree, each clock gate's group of registers that ends early gets a chain of small LVT
-# buffers ahead of the gate, up to the latest register of the tree (flow/balance_tree.tcl).
-export CLOCK_PAD_BUFFER    := BUFx2_ASAP7_75t_L
-export CLOCK_PAD_TOLERANCE := 8
-export CLOCK_PAD_ROUNDS    := 4
+# The tree builder clusters its sinks, gates and ungated registers, ten to a leaf buffer within
+# 40 um. This gave the gates' clock pins the narrowest spread of the settings tried on run 12's
+# placement (296 to 335 ps at SS, against 279 to 460 with the builder's own insertion delays).
+export CTS_CLUSTER_SIZE     := 10
+export CTS_CLUSTER_DIAMETER := 40
+# After the tree, each gate steps along this ladder towards the median of the groups' latest
+# registers, and a group that still ends early gets a chain of small LVT buffers ahead of its gate
+# (flow/balance_tree.tcl).
+# Every gate stays LVT, the flavour of the tree's buffers, so that the corners scale alike.
+export CLOCK_GATE_LADDER      := ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L \
+                                 ICGx5_ASAP7_75t_L
+export CLOCK_GATE_SIZE_ROUNDS := 3
+export CLOCK_PAD_BUFFER       := BUFx2_ASAP7_75t_L
+export CLOCK_PAD_TOLERANCE    := 8
+# Only groups more than this many ps ahead of the tree's latest register are padded, up to that
+# point, so that a few late groups do not pull the whole tree after them.
+export CLOCK_PAD_WINDOW       := 30
+export CLOCK_PAD_ROUNDS       := 4
+# A tree cell should move no more than this many um in the legalisation after it is placed.
+export CLOCK_MOVE_MAX         := 2.0
 # Each SRAM clock pin gets its own buffer on the ungated tree, aimed 40 ps ahead of the mean
-# register arrival at SS (half the 80 ps skew window), from a net whose driver lies within 60 um.
+# register arrival at SS (half the 80 ps skew window), from a net whose driver lies within 100 um.
 # The buffer sits beside that driver, and with its wire to the macro it adds about 60 ps at SS.
 export MACRO_CLOCK_BUFFER       := BUFx8_ASAP7_75t_L
 export MACRO_CLOCK_BUFFER_DELAY := 60
 export MACRO_CLOCK_LEAD         := 40
-export MACRO_CLOCK_REACH        := 60
+export MACRO_CLOCK_REACH        := 100
+# The SRAM clock pins stay within this many ps of the latest register, whatever the lead asks.
+export MACRO_CLOCK_SPAN         := 50
 
 # Timing repair
 # Hold keeps 10 ps in hand for the difference between the block alone and flat timing at the top.
-export SETUP_MARGIN := 0
-export HOLD_MARGIN  := 10
+# Setup on the global routes aims at 0, since run 12's routed block read 3.5 ps better than its
+# global routes (-37.5 to -34.0 ps). The repair after the tree aims 30 ps higher, since the same
+# run lost 35.6 ps from placement estimates to the global routes (-45.7 to -81.3 ps).
+export SETUP_MARGIN     := 0
+export CTS_SETUP_MARGIN := 30
+export HOLD_MARGIN      := 10
 export CTS_REPAIR_TNS       := 100
 export CTS_SETUP_ITERATIONS := 200
 # Setup repair on the global routes

@@ -16,6 +16,11 @@ read_sdc $::env(SDC)
 # Annotate parasitics
 if {$::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
+} elseif {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE) eq "placement"} {
+  # Estimate the tree's wires on the layer that it is routed on, as the flow does.
+  source $::env(RC)
+  set_wire_rc -clock -layer $::env(CLOCK_LAYER)
+  estimate_parasitics -placement
 } else {
   if {![grt::have_routes]} {
     error "clock_arrivals: $::env(INPUT_DB) holds no global routes to estimate from"

@@ -15,6 +15,7 @@ progress = CHECK.progress
 CLOCK = "clk_pix"
 CORNERS = ("SS", "TT", "FF")
 MAX_SKEW_PS = 80.0
+CLOCK_LAYER = "M5"
 TIMEOUT_S = 600
 ARRIVALS_TCL = ROOT / "scripts/checks/clock_arrivals.tcl"
 
@@ -23,12 +24,13 @@ def spef_of(pattern, corner):
     return Path(pattern.replace("{corner}", corner)) if pattern else None
 
 
-def arrivals_at(corner, database, sdc, spef, rc, out_dir):
+def arrivals_at(corner, database, sdc, spef, rc, estimate, out_dir):
     # Hand the settings to the arrival script
     arrivals = out_dir / f"arrivals_{corner}.txt"
     arrivals.unlink(missing_ok=True)
     settings = {"PLATFORM_DIR": PLATFORM_DIR, "CORNER": corner, "CLOCK": CLOCK, "INPUT_DB": database.resolve(),
-                "SDC": sdc.resolve(), "SPEF": spef.resolve() if spef else "", "RC": rc.resolve(), "ARRIVALS": arrivals.resolve()}
+                "SDC": sdc.resolve(), "SPEF": spef.resolve() if spef else "", "RC": rc.resolve(), "ARRIVALS": arrivals.resolve(),
+                "ESTIMATE": estimate, "CLOCK_LAYER": CLOCK_LAYER}
     script = out_dir / f"arrivals_{corner}.tcl"
     script.write_text("".join(f"set ::env({key}) {{{value}}}\n" for key, value in settings.items()) + f"source {{{ARRIVALS_TCL}}}\n")
 
@@ -85,14 +87,18 @@ def main():
                             help="SPEF of each corner, {corner} standing for SS, TT or FF")
     parasitics.add_argument("--estimate", action="store_true",
                             help="estimate parasitics from the database's global routes instead of reading a SPEF")
+    parasitics.add_argument("--placement", action="store_true",
+                            help="estimate parasitics from placement, clock wires on the tree's layer, instead of reading a SPEF")
     parser.add_argument("--sdc", default=str(ROOT / "constraints/func.sdc"))
     parser.add_argument("--rc", default=str(ROOT / "build/platform/setRC.tcl"))
     parser.add_argument("--out", default=str(ROOT / "build/checks/clock_skew"))
+    parser.add_argument("--limit", type=float, default=MAX_SKEW_PS, help="largest skew that passes, in ps")
     args = parser.parse_args()
 
     # Check the inputs
     database, sdc, rc = Path(args.db), Path(args.sdc), Path(args.rc)
-    pattern = None if args.estimate else args.spef
+    pattern = None if args.estimate or args.placement else args.spef
+    estimate = "placement" if args.placement else "routes" if args.estimate else ""
     inputs = [database, sdc, rc] + [spef_of(pattern, corner) for corner in CORNERS if pattern]
     for path in inputs:
         if not path.is_file():
@@ -102,13 +108,15 @@ def main():
     if pattern:
         files = dict.fromkeys(str(spef_of(pattern, corner)) for corner in CORNERS)
         progress(f"parasitics: SPEF {', '.join(files)}")
+    elif args.placement:
+        progress(f"parasitics: estimated from the placement of {database}, clock wires on {CLOCK_LAYER}, no SPEF")
     else:
         progress(f"parasitics: estimated from the global routes of {database}, no SPEF")
 
     # Time each corner
     progress(f"timing {database} at {', '.join(CORNERS)}, one session each")
     with ThreadPoolExecutor(max_workers=len(CORNERS)) as pool:
-        results = list(pool.map(lambda corner: arrivals_at(corner, database, sdc, spef_of(pattern, corner), rc, out_dir),
+        results = list(pool.map(lambda corner: arrivals_at(corner, database, sdc, spef_of(pattern, corner), rc, estimate, out_dir),
                                 CORNERS))
     for corner, _, error in results:
         if error:
@@ -119,8 +127,8 @@ def main():
     worst = max(skews, key=skews.get)
     figure = f"worst skew {skews[worst]:.1f} ps at {worst} " \
              f"({', '.join(f'{corner} {skew:.1f}' for corner, skew in skews.items())} ps)"
-    if skews[worst] > MAX_SKEW_PS:
-        finish(False, f"{figure}, over {MAX_SKEW_PS:.0f} ps")
+    if skews[worst] > args.limit:
+        finish(False, f"{figure}, over {args.limit:.0f} ps")
     finish(True, figure)
 
 
