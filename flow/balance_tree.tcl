@@ -1,17 +1,10 @@
 # Rainstorm-BSC clock balancing after the tree is built
 #
-# The tree builder balances a clock gate's subtree against the ungated branches only coarsely: in
-# run 6 the gates' own clock pins arrived from 268 to 496 ps at SS, while each gate's registers
-# stayed within about 25 ps of each other. So the registers are grouped by the gate in front of
-# them (or, where no gate is, by the net that clocks them), and each group that ends early gets a
-# chain of buffers ahead of its entry pins, so that its latest register moves up to the latest
-# register of the whole tree. A gate's enable timing does not change, since the gate and its
-# registers move together.
-#
-# Sourced by the clock-tree stage once the clocks are propagated. Settings:
-#   CLOCK_PAD_BUFFER     the chain's buffer
-#   CLOCK_PAD_TOLERANCE  a group within this many ps of the latest register is left as it is
-#   CLOCK_PAD_ROUNDS     rounds of insertion and timing
+# The registers are grouped by the clock gate in front of them (or, where no gate is, by the net
+# that clocks them). The gates are first sized towards the median of the groups' latest arrivals,
+# and each group that still ends more than CLOCK_PAD_WINDOW ahead of the tree's latest register
+# then gets a chain of buffers ahead of its entry pins, up to that point. A gate's enable timing
+# does not change, since the gate and its registers move together.
 
 namespace eval balance_tree {
   variable block [ord::get_db_block]
