@@ -143,3 +143,154 @@ finding was fixed in the plan, and no requirement was eased. The last column nam
      - high
      - Flush passes suppress only the raw writes.
      - ``one_frame`` and ``scale`` (the last rows of each frame), ``short_lines`` at 4,094 rows
+
+Closure review
+==============
+
+After runs 11 and 12 missed setup, hold, data slew and clock skew, the layout and its reports were
+read again for the cause of each class. The first table gives each cause and its fix. The new clock
+structure was then put to a reviewer who saw only the requirements, the specification and a short
+description of the structure. The second table gives that reviewer's findings and what was done
+with each. Where a fix is judged by run 13, the run's record gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Cause
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The tree was about 500 ps deep at SS because every gated group was padded up to the latest
+       register of the tree, and legalisation moved single padding buffers 16 to 37 µm, which put
+       the raw store's word registers up to 80 ps late (skew 141.2 ps in run 11, 195.0 in run 12).
+     - high
+     - Clock gates cut into local groups of at most 24 registers with a gate of their own, a tree
+       to the gates only, gates sized towards the median, padding only for groups 30 ps early, and
+       every tree cell fixed after one legalisation (specification, Clock gating).
+     - ``make check-clock-skew-tree`` (60 ps on the repaired tree) and ``make check-clock-skew``
+   * - C2
+     - The SRAM clock pins were aimed by an assumed buffer delay, and ended up to 280 ps ahead of
+       the raw store's capture registers at SS in run 12.
+     - high
+     - The pins are aimed by each buffer's timed delay, and stay within 50 ps of the latest
+       register.
+     - ``make check-clock-skew-tree``, sign-off slack
+   * - C3
+     - The ECO destroyed and routed every signal net again, which moved run 12 from -1.5 to
+       -54.8 ps of setup and from +9.5 to -4.8 ps of hold at FF after its routing.
+     - high
+     - The ECO routes again only the nets whose pins changed or moved, and logs its planned and
+       routed figures.
+     - run 13's ECO log, sign-off slack
+   * - C4
+     - Setup was repaired to a margin of 0 on placement estimates although run 12 lost 35.6 ps
+       between them and the global routes.
+     - medium
+     - A 30 ps margin after the tree, 0 on the global routes, and hold repair on the global routes
+       (specification, Timing margins).
+     - run 13's stage logs
+   * - C5
+     - Synthesis turned the luma estimator's window sources into a memory read port with shared
+       address flops, one of which drove up to 576 loads across the block.
+     - high
+     - Each window row has its own kept source register, and each raw word its own one-hot beat
+       register (RTL, raw store).
+     - sign-off slack; bench, coverage, mutants and the latency check on the change
+   * - C6
+     - The die was 1.582:1 and followed the netlist after freeze.
+     - medium
+     - The die is fixed at 285.984 x 178.740 µm (1.6:1) in the floorplan settings, and the
+       utilization check reports the ratio.
+     - ``make check-utilization``, CI floorplan check
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Disposition
+     - Covered by
+   * - K1
+     - Padding every group to within 40 ps of the latest register, with the SRAM pins 40 ps ahead
+       of the mean, adds up to more than the 60 ps budget on placement estimates.
+     - blocking
+     - The padding window was narrowed to 30 ps and the SRAM pins held within 50 ps of the latest
+       register. On run 12's placement the skew read 53.0 ps at SS.
+     - ``make check-clock-skew-tree``
+   * - K2
+     - The ungated registers would never be balanced.
+     - blocking
+     - The padding step groups ungated registers by their leaf net and pads them as it pads the
+       gated groups.
+     - ``make check-clock-skew-tree``
+   * - K3
+     - The tree is balanced at SS only, and mixing RVT and LVT gates drifts between corners.
+     - blocking
+     - Every gate is LVT, the RVT step was taken off the ladder, and the skew check judges SS, TT
+       and FF one corner to a session. Balancing still aims at SS only.
+     - ``make check-clock-skew-tree`` at three corners
+   * - K4
+     - The SRAM lead is set against the mean at SS, while hold at the macros binds at FF against
+       the channel registers.
+     - should fix
+     - Open. The lead now stays inside the window, and hold at FF is repaired after the tree, on
+       the global routes and in the ECO. The lead against each macro's own channel registers is
+       not set.
+     - sign-off slack at FF
+   * - K5
+     - Padding ahead of each gate is all non-common clock path, so it adds OCV, and the 300 ps
+       insertion aim cannot be met with this method.
+     - should fix
+     - Padding fell from 1,368 to 569 buffers, and the mean arrival at SS from 525.6 to 346.1 ps on
+       run 12's placement. The 300 ps aim is missed by about 46 ps.
+     - run 13's record
+   * - K6
+     - Cloned gates share one enable net, so gating checks lose time to the enable's buffer tree.
+     - should fix
+     - Left to the repairs after the tree, which time gating checks with the rest.
+     - sign-off slack
+   * - K7
+     - Sizing a gate down for delay could break the clock slew limit with 24 registers on it.
+     - blocking
+     - A gate is never sized below the size that its register count asks for.
+     - sign-off clocks (clock-pin slew at TT)
+   * - K8
+     - FIRM protects placement only, and an ECO that sets cells back to PLACED would clear it.
+     - should fix
+     - The ECO restores each cell's earlier status after its legalisation.
+     - run 13's tree check after the ECO (``make check-clock-skew``)
+   * - K9
+     - Equivalence with cloned gates was unproven.
+     - should fix
+     - Sign-off's equivalence accepts cloned gates and proves clock gates as enables (sign-off
+       help, equiv).
+     - sign-off equiv and rtl
+   * - K10
+     - Scan chains must be ordered on the new groups.
+     - should fix
+     - The chains are ordered leaf by leaf on the repaired tree, so on the new groups. On run 12's
+       placement the repair after the tree then placed 1,892 hold buffers (4,629 in run 12).
+     - ``make check-scan-shift``
+   * - K11
+     - Idle power was not estimated for the larger ungated network.
+     - should fix
+     - Measured by the idle power check on the final layout.
+     - ``make check-idle-power``
+   * - K12
+     - The integration notes lacked insertion per corner, port-register spread and the SRAM lead.
+     - should fix
+     - The integration notes give these from the deciding run.
+     - Rainstorm-BSC integration, Clocks
+   * - K13
+     - Several rules were left unstated (derates in the skew measure, the split rule for small wide
+       groups, the padding overshoot).
+     - note
+     - The skew check takes each arrival midway between early and late, rising edge only. The split
+       halves any group wider than 40 µm whatever its count. The overshoot is up to three quarters
+       of one padding buffer.
+     - specification, Clock gating

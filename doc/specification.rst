@@ -722,6 +722,12 @@ checks are derated by 10% each way instead of the 5% of the other cells. Of the 
 60 ps may be used after the tree's last legalisation on placement estimates, which leaves 20 ps
 for routing.
 
+Setup is repaired after the clock tree with a margin of 30 ps, because run 12 lost 35.6 ps from
+placement estimates to the global routes (-45.7 to -81.3 ps). The repair on the global routes
+aims at 0, because the same run's routed block read 3.5 ps better than its global routes (-37.5
+to -34.0 ps). Hold is repaired on the global routes as well, with the same 10 ps, because hold at
+FF fell from +4.3 to -21.2 ps there on a few SRAM read paths.
+
 Clock gating
 ------------
 
@@ -729,19 +735,40 @@ There is one level of clock gating. Every register loads on an enable (a stage v
 strobe), and Yosys ``clockgate`` gives each enable one ICG (``bsc_clock_gate``). Each unit registers
 its own copy of the stage valid bits it uses, so the gates are local to their unit and their enable
 nets stay short. Only synchronizer stages and the few flops that must sample every cycle stay
-ungated. The clock tree balances them against one ICG delay.
+ungated. The padding step below balances them against one ICG delay.
 
-The tree builder places each ICG at the depth that its subtree needs, and balances the subtrees
-against each other only coarsely (112 ps apart at SS in run 7). After the tree is built, the flow
-therefore groups the registers by the ICG in front of them and gives each group that ends early a
-chain of small LVT buffers ahead of its ICG, so that its latest register moves up to the latest
-register of the tree. A second pass does the same for each early leaf buffer. The ICG moves with
-its registers, so the enable timing of the gate does not change.
+The tree is built in four steps, so that every gated branch has the same depth by construction
+and little is left to padding.
+
+#. After placement, every ICG that drives more than 24 registers, or whose registers spread over
+   more than 40 µm (width and height of their box together), is cut into groups of at most 24
+   registers by halving along the longer side of the box. Each group gets a copy of its ICG at the
+   centre of the group, on the same clock, enable and test enable nets, and the registers hang
+   directly on the copy's output with no buffer. Every ICG is LVT and sized by its register count
+   (ICGx1 up to 8, ICGx2 up to 16, ICGx3 up to 24). On run 12's placement this gave 976 groups
+   from 364 ICGs.
+#. The tree builder builds one tree for each clock root, to the ICG clock pins and the few
+   ungated registers, with its sinks clustered ten to a leaf buffer within 40 µm and the wires
+   estimated on M5, the layer that the tree is routed on. Its own insertion-delay model is off,
+   because the gated branches are now alike.
+#. Each ICG steps up or down its ladder of LVT sizes (ICGx1 to ICGx5), never below the size its
+   register count asks for, towards the median of the groups' latest register arrival at SS.
+   Groups that still end more than 30 ps ahead of the tree's latest register get a chain of
+   BUFx2 LVT buffers ahead of their ICG, up to that point.
+#. Each SRAM clock pin gets its own BUFx8 from the ungated tree net whose arrival, plus the
+   buffer's timed delay, comes nearest 40 ps ahead of the mean register arrival, but no more
+   than 50 ps ahead of the latest register, so that the pins stay inside the skew window.
+
+Every tree cell is legalised once, its move reported, and then fixed, so that no later
+legalisation moves it. The skew check runs on the repaired tree with placement estimates, at SS,
+TT and FF, against 60 ps, and on the final layout against 80 ps. On run 12's placement the
+registers arrived from 327.2 to 378.8 ps at SS (mean 346.1 ps) with 569 padding buffers, no tree
+cell moved more than 1.64 µm, and the skew on placement estimates read 53.0, 46.5 and 50.6 ps at
+SS, TT and FF (runs, run 13).
 
 A second gating level would put gated flops two ICG delays (about 130 ps at SS) behind ungated
 port registers, beyond the skew limit. Skew over every ``clk_pix`` sink, SRAM clock pins included,
-stays within 80 ps at every corner. The port registers stay within sign-off's 50 ps of the mean.
-Both are checked at SS and FF after the clock tree. The SRAM clock pins are placed early in the
+stays within 80 ps at every corner. The port registers stay within sign-off's 50 ps of the mean. The SRAM clock pins are placed early in the
 skew window, which absorbs most of the macros' 50 ps hold time.
 
 Scan
