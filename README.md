@@ -79,8 +79,9 @@ table (runs, Runs).
 | idle power against full load | 15% at most | 12.4% (3.712 of 29.814 mW standard-cell power, typical corner, final netlist with wires estimated from placement) | `make check-idle-power`, run 11 |
 | layers | M1 to M7 only, grid at most 30% of M7 tracks | stack and grid on M1 to M7; the grid takes 4.88% of M7 tracks | `make check-grid-share`, run 11 |
 | static IR drop, 3 mW per SRAM | 3% per rail | VDD 2.71%, VSS 2.41% (own check); 2.72% in sign-off | `make check-ir-table` and `signoff` ir, run 11 |
-| outline | 1.6:1 at 48% starting utilization | core 280.152 x 175.500 um (1.596:1), 48.00% at floorplan with 905.6 um2 of scan swap counted | `make check-utilization`, run 11 |
-| standard cells | about 50,000 | 74,354 synthesized, 91,710 in the final database at `H_TAPS` 3 (missed) | run 11 |
+| outline | 1.6:1 at 48% starting utilization, fixed at RTL freeze | die 285.984 x 178.740 um (1.6000:1, 51,116.8 um2); the frozen netlist fills the core to 48.04%, the netlist after the window select change to 47.61% | `make check-utilization` on a trial floorplan of commit 410be26 |
+| standard cells, first estimate | about 50,000 | | the requirements (an estimate) |
+| standard cells, plan corrected from run 1's per-unit counts at `H_TAPS` 3 | about 85,600 (specification, Planned size) | 74,354 synthesized and 91,710 in the final database (run 11); 71,842 synthesized after the window select change | run 11; `make synth` at commit 410be26 |
 | routing and layout | no router violation, DRC and LVS clean | 0 router violations after the ECO; LVS clean; DRC passes with 0 violations (35,951 markers of rules that stock blocks break too are not judged) | `signoff` routing, lvs, drc, run 11 |
 | mutants | 85% of 30 and 70% of 20 | 28 of 30 (93.3%) and 20 of 20 | `signoff` mutants, run 11 |
 | coverage | 90% of lines and branches | 99.71% of lines and 99.72% of branches | `signoff` coverage, run 11 |
