@@ -254,13 +254,14 @@ $(ROUTED_SPEF): $(DETAIL_ROUTE_DB) flow/extract.tcl
 	$(call run,extract_routed,RCX_RULES=$(RCX_RULES) INPUT_DB=$(DETAIL_ROUTE_DB) SPEF_FILES=$@ $(OPENROAD) flow/extract.tcl)
 
 $(ECO_DIR)/eco.stamp: $(DETAIL_ROUTE_DB) $(ROUTED_SPEF) FORCE
-	$(call stamp,$(DETAIL_ROUTE_DB) $(ROUTED_SPEF) flow/eco.sh flow/eco.tcl flow/eco_clock_drivers.tcl flow/eco_known_pins.txt $(CORNER_INPUTS),$(SETUP_MARGIN) $(HOLD_MARGIN) \
-	  $(ECO_HOLD_BUFFER) $(ECO_HOLD_BUFFER_DELAY) $(ECO_NEIGHBOUR_REACH) $(GRT_LAYER_ADJUSTMENTS) $(ROUTE_THREADS) $(FILL_CELLS) \
-	  $(ECO_PORT_BUFFER) $(ECO_PORT_REACH) $(ECO_ROUTE_ALL) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_CLOCK_SPAN) $(ECO_ROUTE_ATTEMPTS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER))
+	$(call stamp,$(DETAIL_ROUTE_DB) $(ROUTED_SPEF) flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/eco_clock_drivers.tcl flow/eco_known_pins.txt \
+	  $(CORNER_INPUTS) $(RCX_RULES),$(SETUP_MARGIN) $(HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_HOLD_BUFFER_DELAY) $(GRT_LAYER_ADJUSTMENTS) \
+	  $(ROUTE_THREADS) $(FILL_CELLS) $(ECO_PORT_BUFFER) $(ECO_PORT_REACH) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_CLOCK_SPAN) \
+	  $(ECO_ROUNDS) $(ECO_ROUTE_ATTEMPTS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(DONT_USE_CELLS))
 
-# Detailed routing that stops on a pin without an access point runs the stage again from the
-# start, up to ECO_ROUTE_ATTEMPTS times, with that pin's net and its neighbours' nets unrouted
-# (flow/eco.sh).
+# Each round of the ECO routes only the nets that it touched. Routing that stops on a pin without
+# an access point runs again from the round's placed database, up to ECO_ROUTE_ATTEMPTS times,
+# with that pin's net cleared (flow/eco.sh).
 $(ECO_DB): $(ECO_DIR)/eco.stamp
 	$(call run,eco,$(LATE_ENV) INPUT_DB=$(DETAIL_ROUTE_DB) SPEF=$(ROUTED_SPEF) OUTPUT_DB=$@ REPORT_DIR=$(ECO_DIR) \
 	  bash flow/eco.sh)

@@ -1,14 +1,8 @@
 #!/bin/bash
 # Rainstorm-BSC ECO stage
-# Lists the clock drivers that are slow at TT (flow/eco_clock_drivers.tcl), then runs
-# flow/eco.tcl on the routed database. When detailed routing stops on a pin that has no
-# access point (DRT-1231), the pin is added to $REPORT_DIR/eco_reroute_pins.txt and the stage
-# runs again from the same database, so that eco.tcl also removes the wires of that pin's net and
-# of its neighbours' nets before routing. The list starts with the pins of flow/eco_known_pins.txt. Any other failure, or more than ECO_ROUTE_ATTEMPTS runs,
-# fails the stage.
 set -u -o pipefail
 
-# Clock drivers that are slow at TT, from a session with that corner alone
+# List the clock drivers that are slow at TT
 export CLOCK_DRIVERS=$REPORT_DIR/eco_clock_drivers.txt
 if ! openroad -no_init -exit -threads "$ROUTE_THREADS" "$FLOW_DIR/eco_clock_drivers.tcl" \
      > "$REPORT_DIR/eco_clock_drivers.log" 2>&1; then
@@ -18,32 +12,73 @@ if ! openroad -no_init -exit -threads "$ROUTE_THREADS" "$FLOW_DIR/eco_clock_driv
 fi
 grep '^eco_clock_drivers:' "$REPORT_DIR/eco_clock_drivers.log"
 
+# Start the list of pins without access
 pins=$REPORT_DIR/eco_reroute_pins.txt
-# Pins found without an access point in earlier runs start the list (flow/eco_known_pins.txt).
 grep -v '^#' "$FLOW_DIR/eco_known_pins.txt" | sed '/^[[:space:]]*$/d' > "$pins"
 export ECO_REROUTE_PINS=$pins
-attempt=1
-while true; do
-  log=$REPORT_DIR/eco_attempt_$attempt.log
-  export ECO_LOG=$log
-  echo "eco.sh: attempt $attempt of $ECO_ROUTE_ATTEMPTS, pins to route again: $(wc -l < "$pins")"
-  status=0
-  openroad -no_init -exit -threads "$ROUTE_THREADS" "$FLOW_DIR/eco.tcl" > "$log" 2>&1 || status=$?
-  cat "$log"
-  if [ "$status" -eq 0 ] && grep -q '^eco: wrote ' "$log"; then
-    echo "eco.sh: done in attempt $attempt"
-    exit 0
-  fi
-  pin=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | head -n 1)
-  if [ -z "$pin" ]; then
-    echo "eco.sh: attempt $attempt failed (exit $status) with no pin to route again" >&2
+
+# Run the rounds
+# Each round changes the cells, routes the nets that it touched, and extracts the result, which
+# the next round starts from. A round that finds nothing to change ends the stage.
+routed_db=$INPUT_DB
+routed_spef=$SPEF
+last=0
+for round in $(seq 1 "$ECO_ROUNDS"); do
+  export ECO_ROUND=$round INPUT_DB=$routed_db SPEF=$routed_spef
+  export PLACED_DB=$REPORT_DIR/eco_${round}_placed.odb
+  log=$REPORT_DIR/eco_${round}.log
+  echo "eco.sh: round $round of $ECO_ROUNDS from $(basename "$routed_db")"
+  if ! openroad -no_init -exit -threads "$ROUTE_THREADS" "$FLOW_DIR/eco.tcl" > "$log" 2>&1; then
+    cat "$log"
+    echo "eco.sh: round $round failed before routing" >&2
     exit 1
   fi
-  if [ "$attempt" -ge "$ECO_ROUTE_ATTEMPTS" ]; then
-    echo "eco.sh: attempt $attempt stopped on $pin, and no attempts are left" >&2
-    exit 1
+  grep -v 'STA-1651' "$log"
+  if grep -q '^eco: round .* changes nothing' "$log"; then
+    break
   fi
-  echo "eco.sh: attempt $attempt stopped on $pin, which is routed again in the next attempt"
-  echo "$pin" >> "$pins"
-  attempt=$((attempt + 1))
+
+  # Route, and route again when the router stops on a pin without an access point
+  export ROUTED_DB=$REPORT_DIR/eco_${round}_routed.odb
+  export ROUTED_SPEF=$REPORT_DIR/eco_${round}.spef
+  attempt=1
+  while true; do
+    log=$REPORT_DIR/eco_${round}_route_$attempt.log
+    echo "eco.sh: round $round, routing attempt $attempt of $ECO_ROUTE_ATTEMPTS, pins to clear: $(wc -l < "$pins")"
+    status=0
+    openroad -no_init -exit -threads "$ROUTE_THREADS" "$FLOW_DIR/eco_route.tcl" > "$log" 2>&1 || status=$?
+    grep -v 'STA-1651' "$log"
+    if [ "$status" -eq 0 ] && grep -q '^eco_routed_' "$log"; then
+      break
+    fi
+    pin=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | head -n 1)
+    if [ -z "$pin" ]; then
+      echo "eco.sh: routing failed (exit $status) with no pin to clear" >&2
+      exit 1
+    fi
+    if [ "$attempt" -ge "$ECO_ROUTE_ATTEMPTS" ]; then
+      echo "eco.sh: routing stopped on $pin, and no attempts are left" >&2
+      exit 1
+    fi
+    echo "eco.sh: routing stopped on $pin, whose net is cleared in the next attempt"
+    echo "$pin" >> "$pins"
+    attempt=$((attempt + 1))
+  done
+  routed_db=$ROUTED_DB
+  routed_spef=$ROUTED_SPEF
+  last=$round
 done
+
+cp "$routed_db" "$OUTPUT_DB"
+cp "$routed_spef" "$REPORT_DIR/eco_after.spef"
+
+# Report the plan against the routed result
+# The first round's plan is set against the wires of the last routing, extracted.
+echo "eco.sh: $last rounds routed"
+if [ "$last" -eq 0 ]; then
+  echo "eco.sh: wrote $OUTPUT_DB unchanged"
+  exit 0
+fi
+grep -h '^eco_planned_1:' "$REPORT_DIR/eco_1.log" | sed 's/^eco_planned_1:/eco_planned:/'
+grep -h "^eco_routed_$last:" "$REPORT_DIR"/eco_"$last"_route_*.log | tail -n 3 | sed "s/^eco_routed_$last:/eco_after:/"
+echo "eco.sh: wrote $OUTPUT_DB"

@@ -1,23 +1,18 @@
-# Rainstorm-BSC ECO on the routed block
-# One round of changes on the detailed-route database, judged on its extracted wires:
-#   0. a tie cell that holds several macros gets a copy beside each further macro;
-#   1. drivers of nets whose slew at SS comes within ECO_SLEW_MARGIN of the limit get a larger
-#      cell, or a buffer where no larger cell may be used;
-#   2. each input that meets logic, and each output that no buffer drives, gets ECO_PORT_BUFFER,
-#      and an output far from its register gets repeaters at most ECO_PORT_REACH apart;
-#   3. cells on paths that miss setup become SLVT (same footprint, same wires);
-#   4. endpoints within HOLD_MARGIN of a hold miss get RVT buffers ahead of the data pin;
-#   5. clock nets that are slow at TT (listed by flow/eco_clock_drivers.tcl) are split.
-# Every change is made in the database itself (swapMaster, new instances and nets), which the
-# timer follows, so the extracted wires of every unchanged net stay in use; the resizer is not
-# used, since it stops on a session that holds extracted wires (EST-0104). Only the changed and
-# new cells move. Their nets, their neighbours' nets and the nets of pins named in
-# ECO_REROUTE_PINS are routed again, and every signal net with ECO_ROUTE_ALL.
+# Rainstorm-BSC ECO round
 
 set_thread_count $::env(ROUTE_THREADS)
 read_db $::env(INPUT_DB)
 source $::env(FLOW_DIR)/corners.tcl
 set block [ord::get_db_block]
+
+# Every change is made in the database itself (swapMaster, new instances and nets), which the
+# timer follows, so the extracted wires of every unchanged net stay in use. The resizer is not
+# used, since it stops on a session that holds extracted wires (EST-0104).
+# The first round makes every kind of change. Later rounds start from the routed and extracted
+# result of the one before and repair only slew, setup by swaps, and hold.
+set round $::env(ECO_ROUND)
+set first [expr {$round == 1}]
+set prefix [expr {$first ? "eco" : "eco$round"}]
 
 proc read_routed_wires {} {
   foreach corner {SS FF} {
@@ -28,8 +23,8 @@ read_routed_wires
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
-report_corners eco_before
-puts "eco_before: [sta::max_slew_violation_count] pins over their slew limit"
+report_corners eco_before_$round
+puts "eco_before_$round: [sta::max_slew_violation_count] pins over their slew limit"
 
 # Open the routing for changes
 # Cell changes need the incremental router running (signal 11 in the router's callback without
@@ -40,8 +35,9 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 }
 global_route -start_incremental
 
-# Cells that this round changes or adds, by name
+# Cells that this round changes or adds, by name, and other nets whose pins change
 set changed {}
+set rewired {}
 
 proc dont_use {name} {
   foreach pattern $::env(DONT_USE_CELLS) {
@@ -197,7 +193,7 @@ proc worst_sink_slew {driver_inst} {
 # copy of the cell beside its pins. In run 9 one TIELOx1 held the unused write data of six SRAMs
 # (192 pins across the die), and buffering its net gave 2.4 ns of slew at SS after routing.
 set ties 0
-foreach inst [$block getInsts] {
+foreach inst [expr {$first ? [$block getInsts] : {}}] {
   if {![string match TIE* [[$inst getMaster] getName]]} {
     continue
   }
@@ -231,7 +227,8 @@ foreach inst [$block getInsts] {
         continue
       }
       incr ties
-      set name eco_tie_$ties
+      set name ${prefix}_tie_$ties
+      dict set rewired [$net getName] 1
       set copy [odb::dbInst_create $block [$inst getMaster] $name]
       set held [odb::dbNet_create $block ${name}_net]
       set low 0
@@ -300,7 +297,7 @@ for {set round 1} {$round <= 3} {incr round} {
       [[[$block findInst $inst] getMaster] getName] $net]
     if {![upsize $inst "data slew, round $round"]} {
       incr buffered
-      set name eco_slew_$buffered
+      set name ${prefix}_slew_$buffered
       set buffer [buffer_after $net $::env(ECO_PORT_BUFFER) $name]
       lappend buffered_drivers $inst
       set box [[$block findInst $inst] getBBox]
@@ -314,7 +311,7 @@ for {set round 1} {$round <= 3} {incr round} {
 # 2. Port buffers
 set ports 0
 set repeaters 0
-foreach bterm [$block getBTerms] {
+foreach bterm [expr {$first ? [$block getBTerms] : {}}] {
   set name [$bterm getName]
   set net [$bterm getNet]
   if {[lsearch -exact {clk_pix clk_cfg} $name] >= 0 || $net eq "NULL" || [$net isSpecial]} {
@@ -336,7 +333,7 @@ foreach bterm [$block getBTerms] {
   }
   incr ports
   lassign [$bterm getFirstPinLocation] found x y
-  set buffer eco_port_$ports
+  set buffer ${prefix}_port_$ports
   # An input's buffer takes every load of the port. An output's buffer drives the port alone,
   # since the register behind it can also feed logic and the next scan cell far from the port
   # (in run 9, scan_out[2] took x_part_q[61]'s logic loads through its buffer: -297 ps).
@@ -367,14 +364,26 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $ports port buffers, $repeaters repeaters on outputs"
 read_routed_wires
-report_corners eco_after_sizes
-puts "eco_after_sizes: [sta::max_slew_violation_count] pins over their slew limit"
+report_corners eco_after_sizes_$round
+puts "eco_after_sizes_$round: [sta::max_slew_violation_count] pins over their slew limit"
 
 # 3. Flavour swaps on the setup paths
 # Each LVT or RVT cell on the data part of a path that misses setup at SS becomes its SLVT twin,
 # which has the same footprint and pins, so no wire changes. Rounds go on until setup is met, no
 # path has a cell left to swap, or ten rounds have run (a dry run on run 8's routed database
 # still found 12 cells to swap in its fourth and last round).
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
 proc sequential {master} {
   return [regexp {^(SDF|DFF|ICG|DHL|DLL|fakeram)} $master]
 }
@@ -440,15 +449,25 @@ for {set round 1} {$round <= 10} {incr round} {
   }
   dict for {name twin} $twins {
     set inst [$block findInst $name]
-    set master [[$inst getMaster] getName]
-    if {![$inst swapMaster [[ord::get_db] findMaster $twin]]} {
+    set master [$inst getMaster]
+    set twin_master [[ord::get_db] findMaster $twin]
+    # The kit's twins share their pin shapes, so a swap keeps its wires. A twin that did not
+    # would have its nets routed again.
+    if {[pin_shapes $master] ne [pin_shapes $twin_master]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          dict set rewired [[$iterm getNet] getName] 1
+        }
+      }
+    }
+    if {![$inst swapMaster $twin_master]} {
       error "eco: $name could not take $twin"
     }
     incr swapped
   }
   puts "eco: swap round $round, [llength $ends] endpoints miss setup, [dict size $twins] cells to SLVT"
 }
-report_corners eco_after_swap
+report_corners eco_after_swap_$round
 puts "eco: $swapped cells swapped to SLVT"
 
 # 4. Hold buffers
@@ -490,13 +509,13 @@ dict for {name count} $plan {
   lassign [$iterm getAvgXY] found x y
   for {set i 0} {$i < $count} {incr i} {
     incr inserted
-    place_at [buffer_before $iterm $::env(ECO_HOLD_BUFFER) eco_hold_$inserted] $x $y
-    dict set changed eco_hold_$inserted "hold buffer for $name"
+    place_at [buffer_before $iterm $::env(ECO_HOLD_BUFFER) ${prefix}_hold_$inserted] $x $y
+    dict set changed ${prefix}_hold_$inserted "hold buffer for $name"
   }
 }
 read_routed_wires
 puts "eco: $inserted hold buffers inserted, $skipped endpoints left"
-report_corners eco_after_hold
+report_corners eco_after_hold_$round
 
 # 5. Clock nets that are slow at TT
 # In run 7 these were leaf buffers whose six to eight registers lie up to 135 um apart, so the
@@ -601,20 +620,23 @@ proc split_clock_net {driver_name clone_prefix} {
   return $clones
 }
 
+# The list describes the routed database of the stage's input, so only the first round reads it.
 set targets {}
-set fp [open $::env(CLOCK_DRIVERS)]
-while {[gets $fp line] >= 0} {
-  lassign $line inst master slew_tt
-  dict set targets $inst [list $slew_tt [expr {[worst_sink_slew $inst] * $::env(ECO_CLOCK_SLEW) / $slew_tt}]]
+if {$first} {
+  set fp [open $::env(CLOCK_DRIVERS)]
+  while {[gets $fp line] >= 0} {
+    lassign $line inst master slew_tt
+    dict set targets $inst [list $slew_tt [expr {[worst_sink_slew $inst] * $::env(ECO_CLOCK_SLEW) / $slew_tt}]]
+  }
+  close $fp
 }
-close $fp
 set split 0
 set clones 0
 dict for {inst target} $targets {
   lassign $target slew_tt slew_ss
   if {[string match BUF* [get_property [get_cells $inst] ref_name]]} {
     incr split
-    set copies [split_clock_net $inst eco_clock_$split]
+    set copies [split_clock_net $inst ${prefix}_clock_$split]
     foreach copy $copies {
       lassign $copy clone moved span
       incr clones
@@ -628,31 +650,33 @@ dict for {inst target} $targets {
 puts "eco: [dict size $targets] clock drivers slow at TT, $split split with $clones copies"
 
 # Keep the list of changes
-set out [open $::env(REPORT_DIR)/eco_changes.txt w]
+set out [open $::env(REPORT_DIR)/eco_changes_$round.txt w]
 dict for {name reason} $changed {
   puts $out "$name $reason"
 }
 close $out
-puts "eco: [dict size $changed] cells changed or added, listed in eco_changes.txt"
+puts "eco: [dict size $changed] cells changed or added, listed in eco_changes_$round.txt"
+if {[dict size $changed] == 0 && [dict size $rewired] == 0 && $swapped == 0} {
+  puts "eco: round $round changes nothing"
+  exit
+}
 
 # Place the changed cells
-# Old cells are locked, so only the new and resized cells move into free sites. A new buffer that
-# abuts a flop can take the access points of its pins, so each keeps two free sites either side.
+# Old cells are locked, so only the new, resized and moved cells go into free sites. Each keeps
+# two free sites either side, since a cell that abuts an unchanged flop can take the access
+# points of its pins.
 set moving {}
 dict for {name reason} $changed {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "eco: $name is not in the database"
   }
-  lappend moving $inst
-}
-set new_cells [get_cells -quiet eco_*]
-if {[llength $new_cells] > 0} {
-  set_placement_padding -instances $new_cells -left 2 -right 2
+  dict set moving $inst 1
+  dpl::set_padding_inst $inst 2 2
 }
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moving $inst] < 0} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -661,132 +685,34 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+report_corners eco_planned_$round
 
-# Nets to route again
-# The nets of every changed cell, of every cell within ECO_NEIGHBOUR_REACH of one, and of every
-# pin that detailed routing found without an access point (DRT-1231 stops the router on nets that
-# were not changed) together with that pin's neighbours.
-proc instance_of_pin {pin} {
-  global block
-  set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "eco: the pin $pin to route again names no instance"
-  }
-  return $inst
-}
-
-proc unroute_near {boxes} {
-  global block
-  set reach [ord::microns_to_dbu $::env(ECO_NEIGHBOUR_REACH)]
-  set touched {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set near 0
-    foreach other $boxes {
-      if {[$box xMax] + $reach >= [$other xMin] && [$box xMin] - $reach <= [$other xMax]
-          && [$box yMax] + $reach >= [$other yMin] && [$box yMin] - $reach <= [$other yMax]} {
-        set near 1
-        break
-      }
-    }
-    if {!$near} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
+# Remove the wires of every net whose pins changed or moved
+# These are the nets of the changed cells and the nets that lost pins to them. Every other net
+# keeps its wires, and the router routes these from new guides.
+dict for {inst flag} $moving {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set rewired [$net getName] 1
     }
   }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+}
+set unrouted 0
+dict for {name flag} $rewired {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: the net $name to route again is not in the database"
   }
-  return [dict size $touched]
-}
-
-# Route every signal net again from its guides
-# Run 9 stopped twice on pins of unchanged flops (DRT-1231) once the router reworked nets that
-# kept their old wires, in its first and third passes. With every wire removed, the router
-# starts as detailed routing did, where that stop never came.
-proc unroute_all {} {
-  global block
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  return $count
-}
-
-set boxes {}
-foreach inst $moving {
-  lappend boxes [$inst getBBox]
-}
-set fp [open $::env(ECO_REROUTE_PINS)]
-set reroute_pins 0
-while {[gets $fp line] >= 0} {
-  set line [string trim $line]
-  if {$line ne ""} {
-    lappend boxes [[instance_of_pin $line] getBBox]
-    incr reroute_pins
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
   }
 }
-close $fp
-set unrouted [unroute_near $boxes]
-if {$::env(ECO_ROUTE_ALL)} {
-  set unrouted [expr {$unrouted + [unroute_all]}]
-}
-puts "eco: $unrouted nets to route again, with $reroute_pins pins without access from earlier runs"
+puts "eco: [dict size $rewired] nets to route again, $unrouted of them with wires removed"
 
-# Route the changes
-# A run of the router that stops on a pin without an access point (DRT-1231) ends the session;
-# flow/eco.sh then starts the stage again with that pin listed. Routing again in the same session
-# after such a stop (run 8) began from a worse state than the stopped run (10,404 violations
-# against 4,984 at 60% of the first pass) and rose to 17,540 violations in its third iteration,
-# so the router is not rerun here.
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_congestion.rpt
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
-set violations [drt::detailed_route_num_drvs]
-puts "eco: $violations violations after routing"
-if {$violations > 0} {
-  error "eco: $violations routing violations, listed in $::env(REPORT_DIR)/eco_drc.rpt"
-}
-check_antennas -report_file $::env(REPORT_DIR)/eco_antennas.rpt
-puts "eco: [ant::antenna_violation_count] antenna violations"
-
-# Fill and connect
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-
-write_db $::env(OUTPUT_DB)
-puts "eco: wrote $::env(OUTPUT_DB)"
-
-# Report on the new wires
-# Extraction drops the router's patches from the session, so it follows the write.
-source $::env(STACK_DIR)/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(REPORT_DIR)/eco_after.spef
-write_spef $spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $spef
-}
-report_corners eco_after
-puts "eco_after: [sta::max_slew_violation_count] pins over their slew limit"
+# Route the changes globally
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_congestion_$round.rpt
+write_db $::env(PLACED_DB)
+puts "eco: wrote $::env(PLACED_DB)"

@@ -90,10 +90,6 @@ export FILL_CELLS    := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7
 # BUFx2, about 10 ps at FF.
 export ECO_HOLD_BUFFER       := BUFx2_ASAP7_75t_R
 export ECO_HOLD_BUFFER_DELAY := 10
-# Nets of cells within this many um of a new buffer are routed again with it. With
-# ECO_ROUTE_ALL, every signal net loses its wires and is routed again from its guides.
-export ECO_NEIGHBOUR_REACH   := 2.0
-export ECO_ROUTE_ALL         := 1
 # Each input port that meets logic, and each output driven by other than a buffer, gets this buffer.
 export ECO_PORT_BUFFER       := BUFx4_ASAP7_75t_R
 # An output port this many um or more from its register gets repeaters at most this far apart.
@@ -104,5 +100,7 @@ export ECO_SLEW_MARGIN       := 0.10
 export ECO_CLOCK_SLEW        := 55
 # A clock net that is split for slew is cut into groups that span about this many um at most.
 export ECO_CLOCK_SPAN        := 30
-# Runs of the stage before it gives up on pins without an access point.
+# The first round and up to two rounds of slew, swap and hold repair on its routed result
+export ECO_ROUNDS            := 3
+# Routing attempts in a round before it gives up on pins without an access point
 export ECO_ROUTE_ATTEMPTS    := 4
