@@ -6,22 +6,32 @@ source $::env(FLOW_DIR)/corners.tcl
 set block [ord::get_db_block]
 set round $::env(ECO_ROUND)
 
+# The database keeps the escapes of a netlist name, which the router's messages may drop.
+proc pin_instance {pin} {
+  global block
+  set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\[ \\[ \] \\]} [string map {\\ {}} $name]]]
+  }
+  return $inst
+}
+
 # Remove the wires of pins without access
 # Each pin that detailed routing found without an access point (DRT-1231) in an earlier attempt
 # or run loses the wires of its own net, which is then routed from its guides.
 set fp [open $::env(ECO_REROUTE_PINS)]
 set cleared 0
 while {[gets $fp line] >= 0} {
-  set pin [string map {\\ {}} [string trim $line]]
+  set pin [string trim $line]
   if {$pin eq ""} {
     continue
   }
-  set split [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+  set inst [pin_instance $pin]
   if {$inst eq "NULL"} {
     error "eco_route: the pin $pin to route again names no instance"
   }
-  set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+  set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
@@ -55,7 +65,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 if {[catch {detailed_route -output_drc $::env(REPORT_DIR)/eco_drc_$round.rpt -verbose 1} message]} {
   if {[regexp {Pin (\S+) does not have access point} $message -> pin]} {
-    set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
+    set inst [pin_instance $pin]
     if {$inst ne "NULL"} {
       set box [$inst getBBox]
       puts [format "eco_route: %s (%s) at x %.3f um, y %.3f um" [$inst getName] \
