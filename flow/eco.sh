@@ -28,12 +28,12 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
   export PLACED_DB=$REPORT_DIR/eco_${round}_placed.odb
   log=$REPORT_DIR/eco_${round}.log
   echo "eco.sh: round $round of $ECO_ROUNDS from $(basename "$routed_db")"
-  if ! openroad -no_init -exit -threads "$ROUTE_THREADS" "$FLOW_DIR/eco.tcl" > "$log" 2>&1; then
-    cat "$log"
+  # Show the session's progress without the SPEF warnings on split nets.
+  if ! openroad -no_init -exit -threads "$ROUTE_THREADS" "$FLOW_DIR/eco.tcl" 2>&1 | tee "$log" \
+       | grep --line-buffered -v 'STA-1651'; then
     echo "eco.sh: round $round failed before routing" >&2
     exit 1
   fi
-  grep -v 'STA-1651' "$log"
   if grep -q '^eco: round .* changes nothing' "$log"; then
     break
   fi
@@ -46,8 +46,8 @@ for round in $(seq 1 "$ECO_ROUNDS"); do
     log=$REPORT_DIR/eco_${round}_route_$attempt.log
     echo "eco.sh: round $round, routing attempt $attempt of $ECO_ROUTE_ATTEMPTS, pins to clear: $(wc -l < "$pins")"
     status=0
-    openroad -no_init -exit -threads "$ROUTE_THREADS" "$FLOW_DIR/eco_route.tcl" > "$log" 2>&1 || status=$?
-    grep -v 'STA-1651' "$log"
+    openroad -no_init -exit -threads "$ROUTE_THREADS" "$FLOW_DIR/eco_route.tcl" 2>&1 | tee "$log" \
+      | grep --line-buffered -v 'STA-1651' || status=$?
     if [ "$status" -eq 0 ] && grep -q '^eco_routed_' "$log"; then
       break
     fi
