@@ -10,9 +10,9 @@ set block [ord::get_db_block]
 # used, since it stops on a session that holds extracted wires (EST-0104).
 # The first round makes every kind of change. Later rounds start from the routed and extracted
 # result of the one before and repair only slew, setup by swaps, and hold.
-set round $::env(ECO_ROUND)
-set first [expr {$round == 1}]
-set prefix [expr {$first ? "eco" : "eco$round"}]
+set eco_round $::env(ECO_ROUND)
+set first [expr {$eco_round == 1}]
+set prefix [expr {$first ? "eco" : "eco$eco_round"}]
 
 proc read_routed_wires {} {
   foreach corner {SS FF} {
@@ -23,8 +23,8 @@ read_routed_wires
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
-report_corners eco_before_$round
-puts "eco_before_$round: [sta::max_slew_violation_count] pins over their slew limit"
+report_corners eco_before_$eco_round
+puts "eco_before_$eco_round: [sta::max_slew_violation_count] pins over their slew limit"
 
 # Open the routing for changes
 # Cell changes need the incremental router running (signal 11 in the router's callback without
@@ -364,8 +364,8 @@ foreach bterm [expr {$first ? [$block getBTerms] : {}}] {
 }
 puts "eco: $ports port buffers, $repeaters repeaters on outputs"
 read_routed_wires
-report_corners eco_after_sizes_$round
-puts "eco_after_sizes_$round: [sta::max_slew_violation_count] pins over their slew limit"
+report_corners eco_after_sizes_$eco_round
+puts "eco_after_sizes_$eco_round: [sta::max_slew_violation_count] pins over their slew limit"
 
 # 3. Flavour swaps on the setup paths
 # Each LVT or RVT cell on the data part of a path that misses setup at SS becomes its SLVT twin,
@@ -467,7 +467,7 @@ for {set round 1} {$round <= 10} {incr round} {
   }
   puts "eco: swap round $round, [llength $ends] endpoints miss setup, [dict size $twins] cells to SLVT"
 }
-report_corners eco_after_swap_$round
+report_corners eco_after_swap_$eco_round
 puts "eco: $swapped cells swapped to SLVT"
 
 # 4. Hold buffers
@@ -515,7 +515,7 @@ dict for {name count} $plan {
 }
 read_routed_wires
 puts "eco: $inserted hold buffers inserted, $skipped endpoints left"
-report_corners eco_after_hold_$round
+report_corners eco_after_hold_$eco_round
 
 # 5. Clock nets that are slow at TT
 # In run 7 these were leaf buffers whose six to eight registers lie up to 135 um apart, so the
@@ -650,14 +650,14 @@ dict for {inst target} $targets {
 puts "eco: [dict size $targets] clock drivers slow at TT, $split split with $clones copies"
 
 # Keep the list of changes
-set out [open $::env(REPORT_DIR)/eco_changes_$round.txt w]
+set out [open $::env(REPORT_DIR)/eco_changes_$eco_round.txt w]
 dict for {name reason} $changed {
   puts $out "$name $reason"
 }
 close $out
-puts "eco: [dict size $changed] cells changed or added, listed in eco_changes_$round.txt"
+puts "eco: [dict size $changed] cells changed or added, listed in eco_changes_$eco_round.txt"
 if {[dict size $changed] == 0 && [dict size $rewired] == 0 && $swapped == 0} {
-  puts "eco: round $round changes nothing"
+  puts "eco: round $eco_round changes nothing"
   exit
 }
 
@@ -685,7 +685,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-report_corners eco_planned_$round
+report_corners eco_planned_$eco_round
 
 # Remove the wires of every net whose pins changed or moved
 # These are the nets of the changed cells and the nets that lost pins to them. Every other net
@@ -713,6 +713,6 @@ dict for {name flag} $rewired {
 puts "eco: [dict size $rewired] nets to route again, $unrouted of them with wires removed"
 
 # Route the changes globally
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_congestion_$round.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_congestion_$eco_round.rpt
 write_db $::env(PLACED_DB)
 puts "eco: wrote $::env(PLACED_DB)"
