@@ -11,8 +11,8 @@ set block [ord::get_db_block]
 # The first round makes every kind of change. Later rounds start from the routed and extracted
 # result of the one before and repair only slew, setup by swaps, and hold.
 set eco_round $::env(ECO_ROUND)
-set first [expr {$eco_round == 1}]
-set prefix [expr {$first ? "eco" : "eco$eco_round"}]
+set first_round [expr {$eco_round == 1}]
+set prefix [expr {$first_round ? "eco" : "eco$eco_round"}]
 
 proc read_routed_wires {} {
   foreach corner {SS FF} {
@@ -193,7 +193,7 @@ proc worst_sink_slew {driver_inst} {
 # copy of the cell beside its pins. In run 9 one TIELOx1 held the unused write data of six SRAMs
 # (192 pins across the die), and buffering its net gave 2.4 ns of slew at SS after routing.
 set ties 0
-foreach inst [expr {$first ? [$block getInsts] : {}}] {
+foreach inst [expr {$first_round ? [$block getInsts] : {}}] {
   if {![string match TIE* [[$inst getMaster] getName]]} {
     continue
   }
@@ -311,7 +311,7 @@ for {set round 1} {$round <= 3} {incr round} {
 # 2. Port buffers
 set ports 0
 set repeaters 0
-foreach bterm [expr {$first ? [$block getBTerms] : {}}] {
+foreach bterm [expr {$first_round ? [$block getBTerms] : {}}] {
   set name [$bterm getName]
   set net [$bterm getNet]
   if {[lsearch -exact {clk_pix clk_cfg} $name] >= 0 || $net eq "NULL" || [$net isSpecial]} {
@@ -622,7 +622,7 @@ proc split_clock_net {driver_name clone_prefix} {
 
 # The list describes the routed database of the stage's input, so only the first round reads it.
 set targets {}
-if {$first} {
+if {$first_round} {
   set fp [open $::env(CLOCK_DRIVERS)]
   while {[gets $fp line] >= 0} {
     lassign $line inst master slew_tt
