@@ -515,7 +515,8 @@ dict for {name count} $plan {
 }
 read_routed_wires
 puts "eco: $inserted hold buffers inserted, $skipped endpoints left"
-report_corners eco_after_hold_$eco_round
+# The plan stops here, since the split clock nets below have no wires until they are routed.
+report_corners eco_planned_$eco_round
 
 # 5. Clock nets that are slow at TT
 # In run 7 these were leaf buffers whose six to eight registers lie up to 135 um apart, so the
@@ -685,7 +686,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-report_corners eco_planned_$eco_round
+report_corners eco_placed_$eco_round
 
 # Remove the wires of every net whose pins changed or moved
 # These are the nets of the changed cells and the nets that lost pins to them. Every other net
