@@ -19,9 +19,11 @@ proc pin_instance {pin} {
 
 # Remove the wires of pins without access
 # Each pin that detailed routing found without an access point (DRT-1231) in an earlier attempt
-# or run loses the wires of its own net, which is then routed from its guides.
+# or run loses the wires of its own net, which is then routed from its guides. The cells within
+# 1 um of its cell are listed, to show whether the ECO placed or moved one beside it.
 set fp [open $::env(ECO_REROUTE_PINS)]
 set cleared 0
+set reach [ord::microns_to_dbu 1.0]
 while {[gets $fp line] >= 0} {
   set pin [string trim $line]
   if {$pin eq ""} {
@@ -30,6 +32,18 @@ while {[gets $fp line] >= 0} {
   set inst [pin_instance $pin]
   if {$inst eq "NULL"} {
     error "eco_route: the pin $pin to route again names no instance"
+  }
+  set box [$inst getBBox]
+  puts [format "eco_route: %s on %s at x %.3f um, y %.3f um" $pin [[$inst getMaster] getName] \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  foreach other [$block getInsts] {
+    set near [$other getBBox]
+    if {$other eq $inst || [$near xMin] > [$box xMax] + $reach || [$near xMax] < [$box xMin] - $reach
+        || [$near yMin] > [$box yMax] || [$near yMax] < [$box yMin]} {
+      continue
+    }
+    puts [format "eco_route:   beside it %s (%s) at x %.3f um, y %.3f um" [$other getName] \
+      [[$other getMaster] getName] [ord::dbu_to_microns [$near xMin]] [ord::dbu_to_microns [$near yMin]]]
   }
   set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -59,32 +73,11 @@ foreach net [$block getNets] {
 puts "eco_route: $open nets to route, [dict size $before] nets keep their wires"
 
 # Route
-# A stop on a pin without an access point lists the pin's row neighbours, to show which cell
-# took its access; flow/eco.sh then runs this session again with that pin's net cleared.
+# A stop on a pin without an access point (DRT-1231) ends the session, and flow/eco.sh runs it
+# again with that pin's net cleared.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-if {[catch {detailed_route -output_drc $::env(REPORT_DIR)/eco_drc_$round.rpt -verbose 1} message]} {
-  if {[regexp {Pin (\S+) does not have access point} $message -> pin]} {
-    set inst [pin_instance $pin]
-    if {$inst ne "NULL"} {
-      set box [$inst getBBox]
-      puts [format "eco_route: %s (%s) at x %.3f um, y %.3f um" [$inst getName] \
-        [[$inst getMaster] getName] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-      set reach [ord::microns_to_dbu 1.0]
-      foreach other [$block getInsts] {
-        set near [$other getBBox]
-        if {$other eq $inst || [$near yMin] != [$box yMin]
-            || [$near xMin] > [$box xMax] + $reach || [$near xMax] < [$box xMin] - $reach} {
-          continue
-        }
-        set gap [expr {max([$near xMin] - [$box xMax], [$box xMin] - [$near xMax])}]
-        puts [format "eco_route: neighbour %s (%s), %s, gap %.3f um" [$other getName] \
-          [[$other getMaster] getName] [$other getPlacementStatus] [ord::dbu_to_microns $gap]]
-      }
-    }
-  }
-  error $message
-}
+detailed_route -output_drc $::env(REPORT_DIR)/eco_drc_$round.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "eco_route: $violations violations after routing"
 if {$violations > 0} {

@@ -100,7 +100,8 @@ export ECO_SLEW_MARGIN       := 0.10
 export ECO_CLOCK_SLEW        := 55
 # A clock net that is split for slew is cut into groups that span about this many um at most.
 export ECO_CLOCK_SPAN        := 30
-# The first round and up to two rounds of slew, swap and hold repair on its routed result
-export ECO_ROUNDS            := 3
+# The first round and one round of slew, swap and hold repair on its routed result. Each routing
+# of a round takes about 45 minutes on 8 threads, however few nets it routes.
+export ECO_ROUNDS            := 2
 # Routing attempts in a round before it gives up on pins without an access point
 export ECO_ROUTE_ATTEMPTS    := 4
