@@ -100,8 +100,8 @@ export ECO_SLEW_MARGIN       := 0.10
 export ECO_CLOCK_SLEW        := 55
 # A clock net that is split for slew is cut into groups that span about this many um at most.
 export ECO_CLOCK_SPAN        := 30
-# The first round and one round of slew, swap and hold repair on its routed result. Each routing
-# of a round takes about 45 minutes on 8 threads, however few nets it routes.
+# The first round and one round of slew, swap and hold repair on its routed result. A routing
+# took 47 minutes on 8 threads on run 12's database, for 3,277 nets.
 export ECO_ROUNDS            := 2
 # Routing attempts in a round before it gives up on pins without an access point
 export ECO_ROUTE_ATTEMPTS    := 4

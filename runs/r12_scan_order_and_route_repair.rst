@@ -120,3 +120,77 @@ What this run decided
   luma estimator's window select, and hold from +9.5 to -4.8 ps at FF. The window select's fanout
   is the next RTL reason (runs 11 and 12), and the ECO should keep the routed wires of the nets
   that it does not change.
+
+Incremental ECO trial
+---------------------
+
+The ECO stage was then changed to keep the wires of every net that it does not touch, and tried
+on this run's routed database and SPEF with 8 threads, outside ``make``. Its first round made
+the changes of the ECO above (2,013 cells changed or added, 80 SLVT swaps) with the same plan,
+locked every other cell around legalisation, cleared the wires of the changed cells' nets, and
+routed those nets alone:
+
+.. code-block:: text
+
+   eco_planned_1: setup WNS -1.5 ps, TNS -0.0 ns at SS
+   eco_planned_1: hold WNS 9.5 ps, TNS 0.0 ns at FF, WNS 10.1 ps at SS
+   eco: 3088 nets to route again, 1111 of them with wires removed
+   eco_route: 3277 nets to route, 84355 nets keep their wires
+   eco_route: 0 violations after routing
+   eco_route: 3277 nets routed, and the router reworked 1207 nets that kept their wires
+   eco_route: 0 antenna violations
+   eco_routed_1: setup WNS -59.5 ps, TNS -0.3 ns at SS
+   eco_routed_1: hold WNS -9.8 ps, TNS -0.1 ns at FF, WNS 0.7 ps at SS
+   eco_routed_1: 7 pins over their slew limit
+
+The router's iterations went 6,650, 2,738, 2,678, 29, 6, 6 and 0 violations. The first attempt
+stopped 46 minutes in, in the third iteration:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_pix_out.entry\[26\]\[5\]$_DFF_P_/SI does not have access point
+
+That flop, every cell within 3 um of it and the three pins of its scan-in net
+(``entry[26][2]/QN``, ``_108952_/B``) stand where they stood in the routed input. The nearest
+cell that the ECO placed, the hold buffer ``eco_hold_483``, lies 2.6 um along the same row beyond
+an unchanged OA211x2. No new cell, fill, tap or padding leaves this pin without access, so the
+stop comes from the router's repair of a kept net next to a violation. The second attempt cleared
+that net's wires and routed clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - full reroute (the ECO above)
+     - incremental, first round
+   * - setup WNS at SS after routing
+     - -54.8 ps
+     - -59.5 ps
+   * - setup TNS at SS
+     - -0.4 ns
+     - -0.3 ns
+   * - hold WNS at FF, at SS
+     - -4.8 ps, +4.3 ps
+     - -9.8 ps, +0.7 ps
+   * - pins over their slew limit
+     - 0
+     - 7
+   * - nets routed
+     - 87,824
+     - 3,277, and 1,207 kept nets reworked by the router
+   * - router violations after routing
+     - 0
+     - 0
+   * - detailed routing
+     - about 90 minutes
+     - 47 minutes (a stopped attempt of 46 minutes before it)
+   * - peak memory
+     - 21.1 GB
+     - 14.5 GB in the router
+
+Keeping the wires did not keep the plan: setup came out 58 ps worse than planned, as with the full
+reroute, and hold 19 ps worse at FF. So the loss comes from the nets that the ECO changes, not
+from the nets that it routes again for nothing, and which of them lengthen the window select's
+paths was not read. The first round's session took 8 minutes. Its repair round (round 2) had
+started but not ended when this was recorded, so the stage's whole wall time and its final
+figures are not known yet.

@@ -59,6 +59,14 @@ store's word registers behind the scattered padding chains. A sign-off run of it
 slew closed), setup -54.8 ps on 33 endpoints and hold -4.8 ps at FF on 8; no whole sign-off run
 has judged it.
 
+The ECO now keeps the wires of every net that it does not change. Each round locks the unchanged
+cells around legalisation, clears the wires of the nets whose pins changed or moved, and routes
+those alone; a second round repairs slew, setup and hold on the first round's routed and
+extracted result, so the stage ends on the figures of its last routing. Tried on run 12's routed
+database, the first round routed 3,277 nets (run 12's ECO routed 87,824) with 0 violations and
+read -59.5 ps of setup at SS and -9.8 ps of hold at FF after that routing, against -1.5 and
++9.5 ps planned (runs, Run 12, Incremental ECO trial). Its repair round has not yet been measured.
+
 Figures below come from run 11, unless a row names another source. Each run is recorded in the run
 table (runs, Runs).
 
@@ -110,11 +118,11 @@ the frozen netlist is:
   only on placement estimates; run 12 repairs it on the global routes as well and came to -1.5 ps
   before its ECO's routing, but -54.8 ps after it, all on the window registers behind their
   shared select registers, whose fanout is the next change to weigh.
-- Hold: -10.6 ps at FF on 17 endpoints, mostly scan inputs, after the ECO's full reroute. The ECO
-  plans its hold buffers with estimated wires for the new nets and then routes every net again,
-  which moved endpoints by up to 16 ps; a hold margin that covers that, or a second hold round on
-  the rerouted database, is needed.
-- Data slew: 0.327 ns on two pins against 0.32, left within the ECO's 10% margin before its reroute.
+- Hold: -10.6 ps at FF on 17 endpoints, mostly scan inputs, after the ECO's full reroute, which
+  moved endpoints by up to 16 ps. The ECO now routes only the nets that it changes and repairs
+  hold again on its routed result; no full build has run it yet.
+- Data slew: 0.327 ns on two pins against 0.32, left within the ECO's 10% margin before its
+  reroute. The ECO's repair round now reads the routed wires.
 - The clock tree's spread: after the balancing (504.9 to 536.6 ps at SS), legalisation scattered
   two chains of padding buffers over 32 to 37 um, and their registers arrive up to about 80 ps
   late. That fails the port-register skew window (70.1 ps against 50) and the project's skew check
@@ -124,8 +132,9 @@ the frozen netlist is:
 - Scan shift through the chains: `make signoff`'s own run of the scan shift check stopped at its 480 s build limit in run 11, beside another run; run by hand on the same database afterwards, it passed. The limit is now 1,200 s (commit 89c710e).
 - An unbroken `make signoff` at one commit from an empty folder to the verdict: run 11 ran
   without a stop, but its checkout moved before its ECO stage; run 12, at one commit, was stopped
-  in its ECO by the out-of-memory killer while another run shared the machine. A run alone on the
-  machine is needed (the ECO's routing holds about 21 GB).
+  in its ECO by the out-of-memory killer while another run shared the machine. The ECO's full
+  reroute held about 21 GB, and its incremental routing held 14.5 GB in the trial on run 12's
+  database.
 - The clock tree is deep (about 500 ps mean arrival at SS), so 5% derating costs about 40 ps of
   hold on paths whose clocks part near the root. A shallower tree, with the tree builder's own
   delay buffers removed, is the next change there.
