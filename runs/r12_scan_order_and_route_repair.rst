@@ -190,7 +190,19 @@ that net's wires and routed clean.
 
 Keeping the wires did not keep the plan: setup came out 58 ps worse than planned, as with the full
 reroute, and hold 19 ps worse at FF. So the loss comes from the nets that the ECO changes, not
-from the nets that it routes again for nothing, and which of them lengthen the window select's
-paths was not read. The first round's session took 8 minutes. Its repair round (round 2) had
+from the nets that it routes again for nothing. The worst path is the full reroute's:
+
+.. code-block:: text
+
+   _132242_/CLK            559.9 ps  launch clock at SS
+   _115135_/Y (INVx1)      131.3 ps slew, fanout 6
+   _115136_/Y (BUFx2)      205.6 ps slew, fanout 10
+   _115137_/Y (BUFx2)      212.1 ps slew, fanout 10
+   u_luma_est.win_rows[22]/CLK  439.6 ps  capture clock, slack -59.5 ps
+
+Its capture clock arrives 120 ps before its launch clock. The plan is read before the ECO splits
+four slow clock nets (two of them ``clkbuf_1_0_0_clk_pix_regs`` and ``clkbuf_1_1_0_clk_pix_regs``,
+next to the root of the register tree) and moves their drivers, so the plan cannot see what those
+splits do to the arrivals. That they cause the loss is likely but was not measured. The first round's session took 8 minutes. Its repair round (round 2) had
 started but not ended when this was recorded, so the stage's whole wall time and its final
 figures are not known yet.
