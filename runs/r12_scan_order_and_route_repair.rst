@@ -203,6 +203,15 @@ from the nets that it routes again for nothing. The worst path is the full rerou
 Its capture clock arrives 120 ps before its launch clock. The plan is read before the ECO splits
 four slow clock nets (two of them ``clkbuf_1_0_0_clk_pix_regs`` and ``clkbuf_1_1_0_clk_pix_regs``,
 next to the root of the register tree) and moves their drivers, so the plan cannot see what those
-splits do to the arrivals. That they cause the loss is likely but was not measured. The first round's session took 8 minutes. Its repair round (round 2) had
-started but not ended when this was recorded, so the stage's whole wall time and its final
-figures are not known yet.
+splits do to the arrivals. That they cause the loss is likely but was not measured. The first round's session took 8 minutes. The repair round was stopped before its routing, to
+keep the machine's memory for the next full run. On the routed wires it had cleared the 7 slew
+pins and swapped 118 cells to SLVT:
+
+.. code-block:: text
+
+   eco_before_2: setup WNS -59.5 ps, TNS -0.3 ns at SS
+   eco_after_sizes_2: 0 pins over their slew limit
+   eco: swap round 1, 30 endpoints miss setup, 118 cells to SLVT
+   eco_after_swap_2: setup WNS -1.7 ps, TNS -0.0 ns at SS
+
+Its hold repair and routing, the stage's whole wall time and its final figures were not measured.
