@@ -635,7 +635,7 @@ set split 0
 set clones 0
 dict for {inst target} $targets {
   lassign $target slew_tt slew_ss
-  if {[string match BUF* [get_property [get_cells $inst] ref_name]]} {
+  if {$::env(ECO_CLOCK_SPLIT) && [string match BUF* [get_property [get_cells $inst] ref_name]]} {
     incr split
     set copies [split_clock_net $inst ${prefix}_clock_$split]
     foreach copy $copies {
@@ -676,16 +676,29 @@ dict for {name reason} $changed {
   dpl::set_padding_inst $inst 2 2
 }
 set locked {}
+set released {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {[$inst getPlacementStatus] eq "FIRM" && [dict exists $moving $inst]} {
+    # Free a resized tree cell for this legalisation only, and report how far it moves
+    $inst setPlacementStatus PLACED
+    lappend released [list $inst {*}[$inst getLocation]]
   }
 }
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+set farthest 0.0
+foreach cell $released {
+  lassign $cell inst x y
+  lassign [$inst getLocation] new_x new_y
+  set farthest [expr {max($farthest, (abs($new_x - $x) + abs($new_y - $y)) / 1000.0)}]
+  $inst setPlacementStatus FIRM
+}
+puts [format "eco: %d resized tree cells legalised, farthest move %.2f um" [llength $released] $farthest]
 report_corners eco_placed_$eco_round
 
 # Remove the wires of every net whose pins changed or moved

@@ -132,9 +132,13 @@ export ECO_SLEW_MARGIN       := 0.10
 # A clock gate whose output slew at TT exceeds this many ps gets the next larger gate.
 export ECO_CLOCK_SLEW        := 55
 # A clock net that is split for slew is cut into groups that span about this many um at most.
+# Splits are off, so that slow tree buffers are upsized in place: splitting moves the tree's
+# drivers, and in the trial on run 12's database two splits beside the root of the register tree
+# put a capture clock 120 ps ahead of its launch clock.
+export ECO_CLOCK_SPLIT       := 0
 export ECO_CLOCK_SPAN        := 30
-# The first round and one round of slew, swap and hold repair on its routed result. A routing
-# took 47 minutes on 8 threads on run 12's database, for 3,277 nets.
-export ECO_ROUNDS            := 2
+# One round: its changes, their routing and the routed figures. A repair round on the routed
+# result would take another routing of about 47 minutes on 8 threads (run 12's database).
+export ECO_ROUNDS            := 1
 # Routing attempts in a round before it gives up on pins without an access point
 export ECO_ROUTE_ATTEMPTS    := 4
