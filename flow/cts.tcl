@@ -40,6 +40,53 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 
+# List the tree cells with their places
+proc tree_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output ne "" && [$output getSigType] eq "CLOCK" && ![[$inst getMaster] isBlock]} {
+      lappend cells [list $inst {*}[$inst getLocation]]
+    }
+  }
+  return $cells
+}
+
+# Legalise and report how far the tree cells moved
+proc legalise_tree {label} {
+  set cells [tree_cells]
+  detailed_placement
+  set moved 0
+  set farthest 0.0
+  set farthest_name ""
+  foreach cell $cells {
+    lassign $cell inst x y
+    lassign [$inst getLocation] new_x new_y
+    set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / 1000.0}]
+    if {$distance > 0} {
+      incr moved
+    }
+    if {$distance > $farthest} {
+      set farthest $distance
+      set farthest_name [$inst getName]
+    }
+  }
+  puts [format "cts: %s legalisation: %d tree cells, %d moved, farthest %.2f um (%s)" \
+    $label [llength $cells] $moved $farthest $farthest_name]
+  if {$farthest > $::env(CLOCK_MOVE_MAX)} {
+    puts [format "cts: a tree cell moved %.2f um in the %s legalisation, more than %.1f um" \
+      $farthest $label $::env(CLOCK_MOVE_MAX)]
+  }
+}
+
+# Legalise the built tree before it is timed, so that the balancing sees the tree's final places
+legalise_tree first
+
 # Time the tree
 # The port budgets count from the mean clock arrival, so the constraints are read again now
 # that the tree exists.
@@ -204,40 +251,11 @@ foreach net [$block getNets] {
 # Legalise the tree buffers
 # Each tree cell's move in this legalisation is reported, and every tree cell is then fixed, so
 # that no later legalisation moves it.
-set tree_cells {}
-foreach inst [$block getInsts] {
-  set output ""
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set output [$iterm getNet]
-    }
-  }
-  if {$output ne "" && [$output getSigType] eq "CLOCK" && ![[$inst getMaster] isBlock]} {
-    lappend tree_cells [list $inst {*}[$inst getLocation]]
-  }
+legalise_tree final
+foreach cell [tree_cells] {
+  [lindex $cell 0] setPlacementStatus FIRM
 }
-detailed_placement
-set moved 0
-set farthest 0.0
-set farthest_name ""
-foreach cell $tree_cells {
-  lassign $cell inst x y
-  lassign [$inst getLocation] new_x new_y
-  set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / 1000.0}]
-  if {$distance > 0} {
-    incr moved
-  }
-  if {$distance > $farthest} {
-    set farthest $distance
-    set farthest_name [$inst getName]
-  }
-  $inst setPlacementStatus FIRM
-}
-puts [format "cts: %d tree cells, %d moved by legalisation, farthest %.2f um (%s), all fixed from here" \
-  [llength $tree_cells] $moved $farthest $farthest_name]
-if {$farthest > $::env(CLOCK_MOVE_MAX)} {
-  puts [format "cts: a tree cell moved %.2f um, more than %.1f um" $farthest $::env(CLOCK_MOVE_MAX)]
-}
+puts "cts: every tree cell fixed from here"
 
 write_db $::env(OUTPUT_DB)
 puts "cts: wrote $::env(OUTPUT_DB)"
