@@ -44,6 +44,13 @@ proc report_macro_clocks {} {
 }
 report_macro_clocks
 
+# Repair slew and load
+# The chains are ordered again above, which leaves some scan outputs with long wires: on the first
+# placement of the split clock gates, one flop drove 51 fF at a slew of 663 ps and missed setup on
+# its functional path by 153 ps at the global routes.
+repair_design
+report_corners cts_after_design_repair
+
 # Repair setup at SS
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) \
   -max_iterations $::env(CTS_SETUP_ITERATIONS)
