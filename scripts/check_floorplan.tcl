@@ -58,8 +58,8 @@ set tech [ord::get_db_tech]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
-set aspect [expr {double([$core dx]) / [$core dy]}]
-expect {abs($aspect - 1.6) <= 0.01} [format "core aspect %.3f, long side west to east" $aspect]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+expect {abs([$die dx] / 1.6 - [$die dy]) <= 0.54 * $dbu} [format "die aspect %.4f, 1.6:1 within one row pair, long side west to east" $aspect]
 
 # Macro row
 set halo [expr {round([dict get $settings MACRO_HALO] * $dbu)}]
