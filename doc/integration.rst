@@ -213,22 +213,22 @@ block's clock pins against your own registers with the figures below.
      - Spread over every ``clk_pix`` sink
      - Source
    * - SS
-     - renewed from the deciding run
-     - renewed from the deciding run
-     -
+     - 314.9 ps
+     - 65.7 ps (274.8 to 340.5 ps)
+     - run 13, ``make check-clock-skew``
    * - TT
-     - renewed from the deciding run
-     - renewed from the deciding run
-     -
+     - 232.7 ps
+     - 53.9 ps (207.4 to 261.4 ps)
+     - run 13, ``make check-clock-skew``
    * - FF
-     - renewed from the deciding run
-     - renewed from the deciding run
-     -
+     - 187.0 ps
+     - 53.2 ps (164.1 to 217.3 ps)
+     - run 13, ``make check-clock-skew``
 
-For planning only, the tree of run 11 read a mean arrival of 483.1 ps at the port registers at SS
-(sign-off's clocks check) and a spread of 141.2 ps at SS, 96.8 ps at TT and 72.5 ps at FF
-(``make check-clock-skew``). That tree misses the skew limit of 80 ps, so do not balance against
-it.
+The figures are taken over every ``clk_pix`` register and SRAM clock pin of run 13's final layout
+with its extracted parasitics, one corner to a session, each arrival midway between the early and
+the late path. Run 13's final netlist fails equivalence (see the README), so treat them as the
+clock structure's figures, not as those of a delivered block.
 
 Hold is repaired inside the block with a margin, so that flat timing at the top level does not
 find new hold misses at the block's registers.
@@ -249,12 +249,16 @@ find new hold misses at the block's registers.
    * - Worst hold slack after the ECO
      - -4.8 ps at FF on 8 endpoints
      - run 12
+   * - Worst hold slack after the ECO
+     - +2.1 ps at FF, +13.4 ps at SS
+     - run 13
    * - Hold margin kept in the delivered block
-     - renewed from the deciding run
-     -
+     - 2.1 ps at FF, short of the planned 10 ps
+     - run 13
 
-Neither run kept the margin, because the ECO routes every net again after it places its hold
-buffers.
+Runs 11 and 12 lost the margin when their ECO routed every net again. Run 13's ECO routes only
+the nets that it changes, and lost it when the changed cells were legalised next to the upsized
+clock gates, before its routing.
 
 Resets
 ======
@@ -366,14 +370,18 @@ the chains are ordered on the clock tree.
      - Clock
      - Ports
      - Length
-   * - 0 to 6
+   * - 0, 1, 3, 5
      - ``clk_pix``
-     - ``scan_in[0..6]``, ``scan_out[0..6]``
-     - equal to within one flop, renewed from the deciding run
+     - ``scan_in[i]``, ``scan_out[i]``
+     - 1,765 flops each (run 13)
+   * - 2, 4, 6
+     - ``clk_pix``
+     - ``scan_in[i]``, ``scan_out[i]``
+     - 1,766 flops each (run 13)
    * - 7
      - ``clk_cfg``
      - ``scan_in[7]``, ``scan_out[7]``
-     - renewed from the deciding run
+     - 74 flops (run 13)
    * - all
      -
      -

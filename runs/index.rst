@@ -151,3 +151,14 @@ standard cells without fill, taps and decap.
      - 86,588
      - not counted
      - Run 12: scan chains by clock leaf, setup repair on the global routes, an unbroken make signoff
+   * - 13
+     - 2f915fb
+     - make signoff from an empty folder at one commit, alone on the machine from detailed routing on
+     - +8.1 after the ECO (-25.8 at global route, +8.1 planned in the ECO)
+     - 0.0
+     - +2.1 ps at FF after the ECO
+     - 0
+     - 0 router violations after the ECO; LVS passed
+     - 79,365
+     - 11,654
+     - Run 13: clock gates split into local groups, incremental ECO, fixed 1.6:1 outline
