@@ -19,6 +19,19 @@ if {$unrouted > 0} {
   error "finish: $unrouted signal nets have no wire"
 }
 
+# Check that no net takes a port's name apart from the port's own net
+# The written netlist would merge such a net into the port and give the port a second driver.
+set stray {}
+foreach bterm [$block getBTerms] {
+  set named [$block findNet [$bterm getName]]
+  if {$named ne "NULL" && $named ne [$bterm getNet]} {
+    lappend stray [$bterm getName]
+  }
+}
+if {[llength $stray]} {
+  error "finish: [llength $stray] nets carry a port's name but are not its net: [lrange $stray 0 4]"
+}
+
 # Count cells without fill, taps and decap
 set cells 0
 set cell_area 0.0

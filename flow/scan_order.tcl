@@ -121,8 +121,19 @@ proc order_chains_by_leaf {block in_list out_list} {
         error "scan_order: [$inst getName] has no QN net"
       }
     }
+    # Rename the port's old net when the chain leaves it
+    # The netlist names a port's net after the port. A net that keeps the name after the port has
+    # moved to another net, and still drives other loads, becomes a second driver of the port in
+    # the written netlist (run 13: scan_out[0] to [3] and [5], and 22 registers behind them).
+    set old_out [$out_term getNet]
     $out_term disconnect
     $out_term connect $previous
+    if {$old_out ne "NULL" && $old_out ne $previous} {
+      if {[$old_out getName] eq [$out_term getName]} {
+        $old_out rename "[$out_term getName]_chain_end"
+      }
+      dict set freed [$old_out getName] $old_out
+    }
 
     puts $out "chain $index $clock [llength $order] scan_in\[$index\] scan_out\[$index\]"
     foreach inst $order {
