@@ -205,3 +205,41 @@ ungated part of the tree now holds 982 gates and 1,673 padding buffers.
      - passed
      - not judged
      - failed
+After the run
+-------------
+
+The five scan outputs with two drivers were traced to the chain order on the tree. In run 13's
+tree database, ``scan_out[0]`` was driven by a buffer (``wire972``) from the old last flop of chain
+0, on a net named ``scan_out[0]`` that also fed a load buffer (``load_slew971``) to functional logic.
+The chain order connected the port to the new last flop's net and left the old net, with its
+name and its other loads, in place. The written netlist then declares no wire of that name and
+merges it into the port:
+
+.. code-block:: text
+
+   BUFx24_ASAP7_75t_R wire972 (.A(_004995_),
+    .Y(scan_out[0]));
+   HB1xp67_ASAP7_75t_L load_slew971 (.A(scan_out[0]),
+   assign scan_out[0] = \scan_out[0]3274 ;
+
+A session that ordered the chains on run 13's tree database found five such names with the
+old order (``scan_out[0]`` to ``[3]`` and ``[5]``, the five that sign-off named) and none with the
+new one, which renames the old net (commit e6a9eec). The finish stage now fails on any net that
+carries a port's name apart from the port; on run 13's ECO database it stops with the same five.
+
+Only those five nets were then renamed in a copy of run 13's final database, with no other change
+to the layout, and the checks that the merged nets had failed were run on it:
+
+.. code-block:: text
+
+   signoff run ... -D final=<copy> --only structure,equiv,crossings,gatesim
+   PASS  structure    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    5 of 5 items passed
+   PASS  gatesim      24 of 24 items passed
+   CHECK scan_shift PASS 8 chains, 12432 flops, every pattern out after exactly its chain length
+
+This is a trial on run 13's database, not a sign-off of the block: no ``make signoff`` has built
+with the fix yet. The data slew on the test enables, the clock-pin slew at TT and idle power stay
+open, and the power and IR checks, which need the workload to pass on the final netlist, were not
+judged in run 13.

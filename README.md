@@ -36,9 +36,14 @@ the hold buffers after the tree from 4,629 to 2,769. The ECO routes only the net
 (593 against 87,824), and its routed setup came out equal to its plan.
 
 What it did not close: the final netlist is broken between synthesis and layout. Five scan
-outputs have two drivers, 22 registers differ from the synthesized netlist, three scan chains are
-short in the shift simulation, and 12 of 24 gate-level bench runs fail, while the bench passes on
-RTL. Data slew fails on 330 pins (the split gates' shared test enable nets, 1.072 ns at worst),
+outputs have two drivers, 22 registers differ from the synthesized netlist and the RTL, three scan
+chains are short in the shift simulation, and 12 of 24 gate-level bench runs fail, while the bench
+passes on RTL. The cause was found after the run: when the chains were ordered on the tree, each
+scan output's old net kept the port's name and still drove other loads, so the written netlist
+merged it into the port. With only those five nets renamed in run 13's final database, sign-off's
+structure, equivalence, crossings and gate-level checks and the project's scan shift check passed
+(run 13's record). Commit e6a9eec renames the net in the chain order and fails the finish stage on
+such a name; no full run has built with it. Data slew fails on 330 pins (the split gates' shared test enable nets, 1.072 ns at worst),
 clock-pin slew at TT fails on 58 pins (76.62 ps against 60), and idle power reads 18.8% of full
 load against 15%. signoff/pending lists each miss with its figure and cause as far as it was read.
 
@@ -122,15 +127,13 @@ and the utilization check's tolerance is half a point for that reason.
 
 ## What is open
 
-- The final netlist between synthesis and layout: scan outputs with two drivers, 22 registers
-  that differ from the synthesized netlist, three short scan chains, and 12 of 24 gate-level
-  bench runs failing. The chain order on the tree (`flow/scan_order.tcl`) rewires each chain's
-  last stage, and the ECO buffers output ports and renames their nets; which one leaves the second
-  driver was not traced. Run 12 was the first to order the chains, and no whole sign-off run
-  judged its netlist. This is the first thing to mend, with the structure and equivalence checks
-  run on the database after each stage from the chain order on.
+- The final netlist: the merged scan output nets above. Fixed in commit e6a9eec and shown on run
+  13's database with the nets renamed, but no `make signoff` has built with the fix.
 - Data slew on the split gates' test enables (330 pins at SS, 1.072 ns at worst): every copy of a
-  gate shares the test enable net, and no repair step buffered it.
+  gate shares the test enable net. The routed block read 220 pins over before the ECO, and the
+  ECO's slew step, planned on estimated wires, put one BUFx4f on a test enable net of 108 gates.
+  The test enable needs its own buffer tree after the split, and the ECO's repair round on routed
+  wires would see what is left.
 - Clock-pin slew at TT on 58 pins (76.62 ps against 60), on gates that drive up to 24 registers
   directly. Smaller groups or a minimum gate size from the load are needed.
 - Idle power, 18.8% against 15%: the ungated part of the tree now holds 982 gates and 1,673
