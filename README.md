@@ -64,7 +64,7 @@ load against 15%. signoff/pending lists each miss with its figure and cause as f
 | flops behind clock gates | 90% at least | 99.9% of 12,477 synthesized flops | `make check-gated-flops`, run 13 |
 | idle power against full load | 15% at most | 18.8% (4.676 of 24.886 mW, typical corner) (missed) | `make check-idle-power`, run 13 |
 | layers | M1 to M7 only, grid at most 30% of M7 tracks | stack and grid on M1 to M7; the grid takes 4.85% of M7 tracks; no shape above M7 in the GDS | `make check-grid-share` and the views' GDS layer check, run 13 |
-| static IR drop, 3 mW per SRAM | 3% per rail | not judged in run 13: sign-off's power and IR checks stopped because the workload fails on the final netlist; run 11 read VDD 2.71%, VSS 2.41% | `signoff` ir, run 13; `make check-ir-table`, run 11 |
+| static IR drop, 3 mW per SRAM | 3% per rail | VDD 2.67%, VSS 1.98% (own check); not judged by sign-off in run 13, since its power and IR checks need the workload to pass on the final netlist | `make check-ir-table` and `signoff` ir, run 13 |
 | outline | 1.6:1 at 48% starting utilization, fixed at RTL freeze | die 285.984 x 178.740 um (1.6000:1, 51,116.8 um2); the frozen netlist fills the core to 48.04%, the netlist after the window select change to 47.61% | `make check-utilization`, run 13 |
 | standard cells, first estimate | about 50,000 | | the requirements (an estimate) |
 | standard cells, plan corrected from run 1's per-unit counts at `H_TAPS` 3 | about 85,600 (specification, Planned size) | 71,842 synthesized, 79,365 placed in the final database | run 13 |
@@ -144,7 +144,8 @@ and the utilization check's tolerance is half a point for that reason.
 - The mean register arrival at SS is 363.5 ps after the tree, against an aim of about 300 ps.
 - The SRAM clock lead is aimed against the mean and the latest register, not against each
   macro's own channel registers, and it is set at SS only.
-- IR drop and power were not judged in run 13, since the workload fails on the final netlist.
+- Sign-off's IR drop and power were not judged in run 13, since the workload fails on the final
+  netlist; the project's own IR table read VDD 2.67% and VSS 1.98%.
 - Timing-driven global placement was not tried in this round; the routed block met setup without
   it.
 - The ECO runs one round. A second round on its routed result (slew and hold on the extracted
