@@ -206,6 +206,21 @@ with each. Where a fix is judged by run 13, the run's record gives the figures.
        utilization check reports the ratio.
      - ``make check-utilization``, CI floorplan check
 
+   * - C7
+     - Run 13's final netlist gave five scan outputs a second driver: the chain order on the tree
+       left each port's old net with the port's name and other loads, and the written netlist merged
+       it into the port (equivalence, gate-level simulation and scan shift failed with it).
+     - high
+     - The chain order renames the old net, and the finish stage fails on any net that carries a
+       port's name apart from the port.
+     - sign-off structure, equiv and gatesim; ``make check-scan-shift``
+   * - C8
+     - The split gates share their test enable nets, and the routed block read 220 pins over the
+       slew limit on them before the ECO (1.072 ns at worst after it).
+     - high
+     - Open: the test enable needs its own buffering after the split.
+     - sign-off electrical
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 32 22
