@@ -262,7 +262,9 @@ with each. Where a fix is judged by run 13, the run's record gives the figures.
        insertion aim cannot be met with this method.
      - should fix
      - Padding fell from 1,368 to 569 buffers, and the mean arrival at SS from 525.6 to 346.1 ps on
-       run 12's placement. The 300 ps aim is missed by about 46 ps.
+       run 12's placement. In run 13 one leaf moved by legalisation made its gates the latest, and
+       the padding rose to 1,673 buffers (mean 363.5 ps at SS on estimates, 314.9 ps on the final
+       layout). A leaf of its own in each macro channel is open.
      - run 13's record
    * - K6
      - Cloned gates share one enable net, so gating checks lose time to the enable's buffer tree.
