@@ -239,7 +239,21 @@ to the layout, and the checks that the merged nets had failed were run on it:
    PASS  gatesim      24 of 24 items passed
    CHECK scan_shift PASS 8 chains, 12432 flops, every pattern out after exactly its chain length
 
-This is a trial on run 13's database, not a sign-off of the block: no ``make signoff`` has built
-with the fix yet. The data slew on the test enables, the clock-pin slew at TT and idle power stay
+A whole sign-off run on the same copy (``signoff run ... -D final=<copy> --record``, 8 threads,
+50 minutes) then judged every check:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rainstorm_bsc (not signed off): 22 passed; failed: gatesim, equiv, structure,
+     crossings; open: clocks, electrical
+   FAIL  structure    fail pending/*: nothing fails under the pending row rainstorm_bsc:structure: remove the row
+   PASS  power, ir, rtl, slack, drc, routing, lvs, goals, and the rest
+   figures: cell_area_um2=11654 wire_length_um=4.7281e+05 power_mw=78.793 setup_slack_ns=0.00815
+            hold_slack_ns=0.002063 die_area_um2=51117
+
+Gate-level simulation, equivalence, structure and crossings fail there only on their pending rows,
+under which nothing fails any more; clocks and electrical stay open on the clock-pin slew and the
+test enable slew. Its figures were recorded in ``runs/signoff.csv``. This is a trial on run 13's
+database, not a sign-off of the block: no ``make signoff`` has built with the fix yet. The data slew on the test enables, the clock-pin slew at TT and idle power stay
 open, and the power and IR checks, which need the workload to pass on the final netlist, were not
 judged in run 13.

@@ -5,16 +5,16 @@ rainstorm_bsc,bench_cycles,35423
 rainstorm_bsc,bench_idle_end_ns,28994
 rainstorm_bsc,bench_idle_start_ns,24994
 rainstorm_bsc,bench_input_pixels_per_cycle,2
-rainstorm_bsc,cell_area_um2,12837.7
-rainstorm_bsc,core_area_um2,49470.1
-rainstorm_bsc,die_area_um2,51463.2
+rainstorm_bsc,cell_area_um2,11654.3
+rainstorm_bsc,core_area_um2,49127.8
+rainstorm_bsc,die_area_um2,51116.8
 rainstorm_bsc,excepted_endpoints,300
 rainstorm_bsc,exceptions,13
-rainstorm_bsc,hold_slack_ns,-0.003417
+rainstorm_bsc,hold_slack_ns,0.002063
 rainstorm_bsc,max_delays_ns,1
 rainstorm_bsc,period_ns,1
-rainstorm_bsc,power_mw,84.4395
-rainstorm_bsc,setup_slack_ns,-0.051201
-rainstorm_bsc,synth_cells,75413
-rainstorm_bsc,timed_endpoints,53110
-rainstorm_bsc,wire_length_um,520705
+rainstorm_bsc,power_mw,78.7926
+rainstorm_bsc,setup_slack_ns,0.00815
+rainstorm_bsc,synth_cells,71842
+rainstorm_bsc,timed_endpoints,54020
+rainstorm_bsc,wire_length_um,472806

@@ -42,8 +42,11 @@ passes on RTL. The cause was found after the run: when the chains were ordered o
 scan output's old net kept the port's name and still drove other loads, so the written netlist
 merged it into the port. With only those five nets renamed in run 13's final database, sign-off's
 structure, equivalence, crossings and gate-level checks and the project's scan shift check passed
-(run 13's record). Commit e6a9eec renames the net in the chain order and fails the finish stage on
-such a name; no full run has built with it. Data slew fails on 330 pins (the split gates' shared test enable nets, 1.072 ns at worst),
+(run 13's record). A whole sign-off run on that copy then passed 22 checks, power and IR
+included, and left open only clock-pin slew and data slew (the other failures were pending rows
+under which nothing failed any more); its figures are recorded in `runs/signoff.csv`. Commit
+e6a9eec renames the net in the chain order and fails the finish stage on such a name; no full
+run has built with it. Data slew fails on 330 pins (the split gates' shared test enable nets, 1.072 ns at worst),
 clock-pin slew at TT fails on 58 pins (76.62 ps against 60), and idle power reads 18.8% of full
 load against 15%. signoff/pending lists each miss with its figure and cause as far as it was read.
 
