@@ -137,8 +137,10 @@ export ECO_CLOCK_SLEW        := 55
 # put a capture clock 120 ps ahead of its launch clock.
 export ECO_CLOCK_SPLIT       := 0
 export ECO_CLOCK_SPAN        := 30
-# One round: its changes, their routing and the routed figures. A repair round on the routed
-# result would take another routing of about 47 minutes on 8 threads (run 12's database).
-export ECO_ROUNDS            := 1
+# The first round and one round of slew, swap and hold repair on its routed and extracted result.
+# Run 13 ran one round only, for time, and its slew step, planned on estimated wires, left one
+# BUFx4f driving 108 test enable pins at 1.072 ns once routed. A routing took about 25 minutes on
+# 8 threads in run 13 (593 nets).
+export ECO_ROUNDS            := 2
 # Routing attempts in a round before it gives up on pins without an access point
 export ECO_ROUTE_ATTEMPTS    := 4
