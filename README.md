@@ -24,9 +24,10 @@ empty build folder at one commit (2f915fb), with no stop and no change of the ch
 the machine from detailed routing on. Its stages took 2 hours 50 minutes to the views (detailed
 routing 47 minutes, the ECO 61), and the sign-off command and the project's checks then ran side
 by side. Figures below come from run 13 unless a row names another run; its record is in the run
-table (runs, Runs). Later commits change only the documents, the records, the pending list and
-the floorplan check of CI (commit 4dca4bd, which judges the die's aspect instead of the core's);
-CI passed at 4dca4bd.
+table (runs, Runs). Later commits change the documents, the records and the pending list, the
+floorplan check of CI (commit 4dca4bd, which judges the die's aspect instead of the core's; CI
+passed there), the chain order and the finish stage (commit e6a9eec, the fix of the merged scan
+output nets below) and the ECO's rounds (commit fe34f12). No full run has built with the last two.
 
 What run 13 closed: setup and hold in both modes at every corner (+8.1 ps at SS, +2.1 ps at FF
 after the ECO), the port-register window, and the clock skew limit on the final layout (65.7 ps at
@@ -151,8 +152,8 @@ and the utilization check's tolerance is half a point for that reason.
   netlist; the project's own IR table read VDD 2.67% and VSS 1.98%.
 - Timing-driven global placement was not tried in this round; the routed block met setup without
   it.
-- The ECO runs one round. A second round on its routed result (slew and hold on the extracted
-  wires) takes another routing of about 45 minutes and is off.
+- Run 13's ECO ran one round, for time. Commit fe34f12 turns the second round on its routed and
+  extracted result back on (about 25 minutes more), which no full run has used yet.
 - The utilization check's tolerance is half a point, because the window select change after
   freeze took the frozen outline from 48.04% to 47.61%.
 - Two mutants of the current draw survive the bench; they and one of an earlier draw are argued
