@@ -158,7 +158,7 @@ standard cells without fill, taps and decap.
      - 0.0
      - +2.1 ps at FF after the ECO
      - 0
-     - 0 router violations after the ECO; LVS passed
+     - 0 router violations after the ECO; DRC and LVS passed
      - 79,365
      - 11,654
      - Run 13: clock gates split into local groups, incremental ECO, fixed 1.6:1 outline

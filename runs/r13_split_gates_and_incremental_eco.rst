@@ -117,7 +117,12 @@ command and the project's checks then ran side by side.
    write_views: func SS worst setup slack 8.1 ps, worst hold slack 13.4 ps
    write_views: func FF worst setup slack 269.0 ps, worst hold slack 2.1 ps
    PASS  lock, design, bench, coverage, size, placement, mutants, lvs, grid, parasitics,
-         corners, macros, constrained, exceptions, sdc
+         corners, macros, constrained, exceptions, sdc, drc, routing, goals
+   ERROR power, ir    the workload test=workload fails on the final netlist
+   FAIL  rtl          22 of 12595 registers' next states differ from the RTL
+   FAIL  record       figures of runs/signoff.csv from run 10 (cell area, setup, synthesized cells, wire length)
+   SIGNOFF FAIL rainstorm_bsc (not signed off): 18 passed; failed: gatesim, equiv, rtl, structure,
+     crossings, power, ir, slack, record; open: clocks, electrical
    FAIL  structure    fail drivers: 5 nets with drivers that can fight not listed under [[allow]]
                       what = "drivers": scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[5]
    FAIL  crossings    1 crossings with no [[crossing]] entry: u_ctrl.x_part_q[36] (clk_pix) to cfg_rdata[6] (clk_cfg)

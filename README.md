@@ -72,7 +72,7 @@ load against 15%. signoff/pending lists each miss with its figure and cause as f
 | outline | 1.6:1 at 48% starting utilization, fixed at RTL freeze | die 285.984 x 178.740 um (1.6000:1, 51,116.8 um2); the frozen netlist fills the core to 48.04%, the netlist after the window select change to 47.61% | `make check-utilization`, run 13 |
 | standard cells, first estimate | about 50,000 | | the requirements (an estimate) |
 | standard cells, plan corrected from run 1's per-unit counts at `H_TAPS` 3 | about 85,600 (specification, Planned size) | 71,842 synthesized, 79,365 placed in the final database | run 13 |
-| routing and layout | no router violation, DRC and LVS clean | 0 router violations after the ECO; LVS passed; DRC and routing had not finished in the sign-off run when this README was written | `signoff` lvs, run 13 |
+| routing and layout | no router violation, DRC and LVS clean | 0 router violations after the ECO; routing, DRC and LVS passed (35,715 markers of rules that stock blocks break too are not judged) | `signoff` routing, drc, lvs, run 13 |
 | mutants | 85% of 30 and 70% of 20 | passed, the same two survivors as before (specification, Verification) | `signoff` mutants, run 13 |
 | coverage | 90% of lines and branches | passed | `signoff` coverage, run 13 |
 | scan | eight chains, full scan | 3 of 8 chains short in the shift simulation of the final netlist (missed) | `make check-scan-shift`, run 13 |
