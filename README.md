@@ -181,8 +181,8 @@ and the sign-off command `signoff`, which judges every build and is the project'
 
 `build/` holds every result and can be deleted at any time; each stage reruns only when the
 content of its inputs changes. `.ci/run`, which runs `make test`, passed from an empty build
-folder with an empty HOME in about 22 minutes at commit 4dca4bd, with run 13 running beside it,
-against the 20-minute aim, mostly the mutants, synthesis and the power grid. Run 13's stages took
+folder with an empty HOME in about 18 minutes at commit cec6196 on an idle machine (22 minutes at
+commit 4dca4bd with run 13 beside it), against the 20-minute aim, mostly the mutants, synthesis and the power grid. Run 13's stages took
 2 hours 50 minutes to the views on 8 threads, 47 minutes of it in detailed routing and 61 in the
 ECO.
 
