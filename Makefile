@@ -128,7 +128,7 @@ CHAIN_LIST      := $(PLACE_DIR)/chains.txt
 TIMING_INPUTS   := flow/timing.tcl constraints/func.sdc $(STACK_FILES)
 
 $(PLACE_DIR)/global_place.stamp: $(GRID_DB) FORCE
-	$(call stamp,$(GRID_DB) flow/global_place.tcl $(TIMING_INPUTS),$(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call stamp,$(GRID_DB) flow/global_place.tcl $(TIMING_INPUTS),$(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(GPL_TIMING_OVERFLOWS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(GLOBAL_PLACE_DB): $(PLACE_DIR)/global_place.stamp
 	$(call run,global_place,INPUT_DB=$(GRID_DB) OUTPUT_DB=$@ $(OPENROAD) flow/global_place.tcl)

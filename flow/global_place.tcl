@@ -9,7 +9,10 @@ source $::env(FLOW_DIR)/timing.tcl
 # get one site of padding on each side to leave the detailed placer room near the macro channels.
 set placement_options [list -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
 if {$::env(GPL_TIMING_DRIVEN)} {
-  lappend placement_options -timing_driven
+  # Each overflow point reweights the nets from a virtual repair of the whole netlist, which
+  # costs minutes at this size, so the points are a short list of our own.
+  lappend placement_options -timing_driven \
+    -timing_driven_net_reweight_overflow $::env(GPL_TIMING_OVERFLOWS)
 }
 global_placement {*}$placement_options
 

@@ -46,6 +46,7 @@ export PLACE_DENSITY     := 0.60
 # Timing-driven global placement resizes the whole netlist in each of its iterations, which takes
 # about 15 minutes at 90,000 cells, so the repair runs once after legalisation instead.
 export GPL_TIMING_DRIVEN := 0
+export GPL_TIMING_OVERFLOWS := 49 29
 export SETUP_REPAIR_PASSES := 3
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
