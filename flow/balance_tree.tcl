@@ -255,15 +255,23 @@ namespace eval balance_tree {
         set cells [lrepeat $count $buffer]
         if {[llength $loads]} {
           # After the gate: each buffer goes in front of the registers, so the last one drives them
+          # from their centre. Run 14 placed the chain at the gate, and three drivers of 24
+          # registers sat at one end of a 34 um row (up to 72 ps of clock slew at TT).
           set entries $loads
-          set first [get_pins -of_objects [get_cells $key] -filter "lib_pin_name == GCLK"]
           lset cells end $::env(CLOCK_PAD_DRIVER)
           incr round_gated
+          set xs {}
+          set ys {}
+          foreach load $loads {
+            lassign [[sta::sta_to_db_pin $load] getAvgXY] found load_x load_y
+            lappend xs $load_x
+            lappend ys $load_y
+          }
+          set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+          set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
         } else {
-          set first [lindex $entries 0]
+          lassign [[sta::sta_to_db_pin [lindex $entries 0]] getAvgXY] found x y
         }
-        set iterm [sta::sta_to_db_pin $first]
-        lassign [$iterm getAvgXY] found x y
         foreach cell $cells {
           incr counter
           set name clkpad_${counter}

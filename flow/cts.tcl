@@ -244,22 +244,27 @@ foreach entry $macro_buffers {
 # Pad the pins that are still early
 estimate_parasitics -placement
 sta::worst_slack_cmd max
-set step 18.0
+# The pads are added one at a time and timed, since a pad's delay depends on its place; in run
+# 14 two pads counted at 18 ps each left u_raw_sram3 11 ps early, and the tree's skew at 60.1 ps.
 foreach entry $macro_buffers {
   lassign $entry pin buffer x y
   set macro [[$pin getInst] getName]
-  set time [arrival [sta::find_pin $macro/clk]]
-  set count [expr {int(round(($target - $time) / $step))}]
   lassign [[$buffer findITerm A] getAvgXY] found buffer_x buffer_y
-  for {set i 0} {$i < $count} {incr i} {
+  set count 0
+  while {$count < 8} {
+    set time [arrival [sta::find_pin $macro/clk]]
+    if {$target - $time < $::env(CLOCK_PAD_TOLERANCE)} {
+      break
+    }
     insert_buffer -buffer_cell $::env(CLOCK_PAD_BUFFER) -load_pins [sta::find_pin [$buffer getName]/A] \
       -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]] \
       -buffer_name [$buffer getName]_pad -net_name [$buffer getName]_pad_net
+    incr count
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
   }
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
   puts [format "cts: %s/clk through %s from %s with %d pad buffers, %.1f ps against %.1f ps at SS" \
-    $macro [$buffer getName] [[[$buffer findITerm A] getNet] getName] [expr {max($count, 0)}] \
+    $macro [$buffer getName] [[[$buffer findITerm A] getNet] getName] $count \
     [arrival [sta::find_pin $macro/clk]] $target]
 }
 foreach net [$block getNets] {

@@ -43,9 +43,10 @@ export M7_TRACK_SHARE_MAX := 30
 
 # Placement
 export PLACE_DENSITY     := 0.60
-# Timing-driven global placement resizes the whole netlist in each of its iterations, which takes
-# about 15 minutes at 90,000 cells, so the repair runs once after legalisation instead.
-export GPL_TIMING_DRIVEN := 0
+# Timing-driven placement reweights the nets at two overflow points only, since each point runs a
+# virtual repair of the whole netlist. Beside run 14 it took 9 minutes more and gained about 12 ps
+# of setup on the global routes and 10 ps on the routed block, with 3.6% fewer cells.
+export GPL_TIMING_DRIVEN    := 1
 export GPL_TIMING_OVERFLOWS := 49 29
 export SETUP_REPAIR_PASSES := 3
 export MIN_ROUTING_LAYER := M2

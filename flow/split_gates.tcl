@@ -105,8 +105,14 @@ namespace eval split_gates {
       }
       set count [expr {int(ceil([llength $sinks] / double($size)))}]
       set groups [compact [bisect $sinks $count] $::env(CLOCK_GATE_SPAN)]
+      # A gate left whole moves to its registers too, since the placer puts it by its enable
+      # logic; in run 14 one sat 25 um from its 24 registers and read 68 ps of clock slew at TT.
       if {[llength $groups] == 1} {
         $gate swapMaster [master_for [llength $sinks] $masters]
+        if {[llength $sinks]} {
+          lassign [centre $sinks] x y
+          $gate setLocation $x $y
+        }
         continue
       }
       incr split
