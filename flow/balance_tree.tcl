@@ -193,14 +193,17 @@ namespace eval balance_tree {
         set slew [sink_slew $inst]
         if {$slew > $::env(CLOCK_GATE_SLEW) && $step < [llength $ladder] - 1} {
           $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
+          tree_place::refit $inst
           incr stronger
           incr for_slew
         } elseif {$late < $target - $tolerance && $step > max(0, $floor)
             && $slew < $::env(CLOCK_GATE_SLEW) / 2.0} {
           $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step - 1}]]]
+          tree_place::refit $inst
           incr weaker
         } elseif {$late > $target + $tolerance && $step < [llength $ladder] - 1} {
           $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
+          tree_place::refit $inst
           incr stronger
         }
       }
@@ -272,16 +275,22 @@ namespace eval balance_tree {
         } else {
           lassign [[sta::sta_to_db_pin [lindex $entries 0]] getAvgXY] found x y
         }
+        # Each buffer of a chain takes the free site nearest the point, so that no legalisation
+        # moves it after it has been timed (flow/tree_place.tcl).
         foreach cell $cells {
           incr counter
           set name clkpad_${counter}
           insert_buffer -buffer_cell $cell -load_pins $entries \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name $name -net_name ${name}_net
+          # The new buffer drives the entry pins; it goes to the free site nearest the point
+          set new [[[sta::sta_to_db_pin [lindex $entries 0]] getNet] getFirstOutput]
+          tree_place::place_centre [$new getInst] $x $y
           incr round_buffers
         }
       }
       incr added $round_buffers
+      tree_place::report "padding round $round"
       estimate_parasitics -placement
       sta::worst_slack_cmd max
       set groups [groups [expr {$round == 1 ? "gate" : "leaf"}]]

@@ -19,9 +19,14 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_pins] SRAM clock pins lifted"
 
+# Every tree cell goes to a free site when it is placed, and stays there (flow/tree_place.tcl)
+source $::env(FLOW_DIR)/tree_place.tcl
+tree_place::init
+
 # Split the large clock gates
 source $::env(FLOW_DIR)/split_gates.tcl
 split_gates::run
+tree_place::report "clock gates"
 detailed_placement
 
 # Build the tree
@@ -84,7 +89,15 @@ proc legalise_tree {label} {
   }
 }
 
-# Legalise the built tree before it is timed, so that the balancing sees the tree's final places
+# Put the built tree's cells on free sites, and legalise the logic around them, before the tree
+# is timed, so that the balancing sees the tree's final places
+foreach cell [lsort -index 0 -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [tree_cells]] {
+  lassign $cell inst x y
+  if {![tree_place::fixed_status $inst]} {
+    tree_place::place $inst $x $y
+  }
+}
+tree_place::report "tree buffers"
 legalise_tree first
 
 # Time the tree
@@ -158,6 +171,21 @@ set latest [tcl::mathfunc::max {*}$arrivals]
 set target [expr {max($mean - $::env(MACRO_CLOCK_LEAD), $latest - $::env(MACRO_CLOCK_SPAN))}]
 puts [format "cts: SRAM clock target %.1f ps at SS" $target]
 
+# Each pin's own target is later by MACRO_CLOCK_WIRE_ALLOWANCE for each um between its buffer
+# and the pin. The placement estimate of that wire's delay was too high: from the tree stage to
+# the final layout of run 14, the SRAM clock pins came 40 to 79 ps earlier while the registers
+# came 44.8 ps earlier on average, and the difference grew by 0.39 ps for each um of the
+# buffer's output wire (8 to 93 um; within 8 ps of that line for all nine).
+proc pin_target {target x y pin_x pin_y} {
+  return [expr {$target + $::env(MACRO_CLOCK_WIRE_ALLOWANCE) * (abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+}
+
+proc buffer_target {target buffer pin} {
+  lassign [[$buffer findITerm Y] getAvgXY] found x y
+  lassign [$pin getAvgXY] found pin_x pin_y
+  return [pin_target $target $x $y $pin_x $pin_y]
+}
+
 proc pick_net {x y delay target candidates} {
   set best ""
   set best_error 1e12
@@ -168,7 +196,7 @@ proc pick_net {x y delay target candidates} {
     if {$distance > $::env(MACRO_CLOCK_REACH)} {
       continue
     }
-    set error [expr {abs($time + $delay - $target)}]
+    set error [expr {abs($time + $delay - [pin_target $target $driver_x $driver_y $x $y])}]
     if {$error < $best_error} {
       set best $candidate
       set best_error $error
@@ -184,8 +212,7 @@ proc hang_buffer {buffer candidate} {
   $input disconnect
   $input connect $net
   lassign [$driver getAvgXY] found driver_x driver_y
-  $buffer setLocation $driver_x $driver_y
-  $buffer setPlacementStatus PLACED
+  tree_place::place_centre $buffer $driver_x $driver_y
 }
 
 set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
@@ -227,7 +254,7 @@ for {set round 1} {$round <= 4} {incr round} {
     set name [$buffer getName]
     set driver_time [arrival [sta::find_pin $name/A]]
     set time [arrival [sta::find_pin [[$pin getInst] getName]/clk]]
-    set error [pick_error $time $target]
+    set error [pick_error $time [buffer_target $target $buffer $pin]]
     if {![dict exists $macro_clock_best $name] || $error < [lindex [dict get $macro_clock_best $name] 1]} {
       dict set macro_clock_best $name [list [dict get $macro_clock_hung $name] $error]
     }
@@ -251,27 +278,30 @@ foreach entry $macro_buffers {
   set macro [[$pin getInst] getName]
   lassign [[$buffer findITerm A] getAvgXY] found buffer_x buffer_y
   set count 0
+  set pin_target [buffer_target $target $buffer $pin]
   while {$count < 8} {
     set time [arrival [sta::find_pin $macro/clk]]
-    if {$target - $time < $::env(CLOCK_PAD_TOLERANCE)} {
+    if {$pin_target - $time < $::env(CLOCK_PAD_TOLERANCE)} {
       break
     }
     insert_buffer -buffer_cell $::env(CLOCK_PAD_BUFFER) -load_pins [sta::find_pin [$buffer getName]/A] \
       -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]] \
       -buffer_name [$buffer getName]_pad -net_name [$buffer getName]_pad_net
+    tree_place::place_centre [[[[$buffer findITerm A] getNet] getFirstOutput] getInst] $buffer_x $buffer_y
     incr count
     estimate_parasitics -placement
     sta::worst_slack_cmd max
   }
   puts [format "cts: %s/clk through %s from %s with %d pad buffers, %.1f ps against %.1f ps at SS" \
     $macro [$buffer getName] [[[$buffer findITerm A] getNet] getName] $count \
-    [arrival [sta::find_pin $macro/clk]] $target]
+    [arrival [sta::find_pin $macro/clk]] $pin_target]
 }
 foreach net [$block getNets] {
   if {[string match *_clock_buffer_pad_net* [$net getName]]} {
     $net setSigType CLOCK
   }
 }
+tree_place::report "SRAM clock buffers"
 
 # Legalise the tree buffers
 # Each tree cell's move in this legalisation is reported, and every tree cell is then fixed, so

@@ -86,7 +86,9 @@ export CLOCK_PAD_TOLERANCE    := 8
 # point, so that a few late groups do not pull the whole tree after them.
 export CLOCK_PAD_WINDOW       := 30
 export CLOCK_PAD_ROUNDS       := 4
-# A tree cell should move no more than this many um in the legalisation after it is placed.
+# A tree cell should move no more than this many um in the legalisation after it is placed. Each
+# goes to the nearest free site when it is placed (flow/tree_place.tcl), and the distance from the
+# point asked is reported against the same figure.
 export CLOCK_MOVE_MAX         := 2.0
 # Each SRAM clock pin gets its own buffer on the ungated tree, aimed 40 ps ahead of the mean
 # register arrival at SS (half the 80 ps skew window), from a net whose driver lies within 100 um.
@@ -97,6 +99,9 @@ export MACRO_CLOCK_LEAD         := 40
 export MACRO_CLOCK_REACH        := 100
 # The SRAM clock pins stay within this many ps of the latest register, whatever the lead asks.
 export MACRO_CLOCK_SPAN         := 50
+# Each SRAM clock pin's target is later by this many ps for each um from its buffer to the pin,
+# since the placement estimate of that wire is too slow (flow/cts.tcl, fitted on run 14).
+export MACRO_CLOCK_WIRE_ALLOWANCE := 0.39
 
 # Timing repair
 # Hold keeps 10 ps in hand for the difference between the block alone and flat timing at the top.

@@ -6,7 +6,9 @@
 # with more than CLOCK_GATE_GROUP registers is therefore cut into groups of about that size by
 # halving its registers along the longer side of their box, and every group gets a copy of the
 # gate at its centre. The copies share the clock, enable and test enable of the original, so the
-# function is unchanged (sign-off proves clock gates as enables and accepts cloned gates).
+# function is unchanged (sign-off proves clock gates as enables and accepts cloned gates). Every
+# gate that drives registers goes to the free site nearest its registers' centre and stays there
+# (flow/tree_place.tcl).
 
 namespace eval split_gates {
   variable block [ord::get_db_block]
@@ -111,7 +113,7 @@ namespace eval split_gates {
         $gate swapMaster [master_for [llength $sinks] $masters]
         if {[llength $sinks]} {
           lassign [centre $sinks] x y
-          $gate setLocation $x $y
+          tree_place::place_centre $gate $x $y
         }
         continue
       }
@@ -124,7 +126,7 @@ namespace eval split_gates {
         set master [master_for [llength $group] $masters]
         if {$index == 0} {
           $gate swapMaster $master
-          $gate setLocation $x $y
+          tree_place::place_centre $gate $x $y
         } else {
           set name [$gate getName]_split_$index
           set copy [odb::dbInst_create $block $master $name]
@@ -139,8 +141,7 @@ namespace eval split_gates {
             $iterm disconnect
             $iterm connect $net
           }
-          $copy setLocation $x $y
-          $copy setPlacementStatus PLACED
+          tree_place::place_centre $copy $x $y
           incr copies
         }
         set largest [expr {max($largest, [llength $group])}]
