@@ -170,11 +170,16 @@ ci-flow: check-floorplan check-floorplan-fails
 # Continuous integration
 # The model's own tests, the sign-off command's function checks, the flow through global placement
 # with the floorplan check, the early sign-off on the placed database, and the project's own checks.
+# The test places without timing-driven reweighting: with it, global placement takes about 13
+# minutes against about 1.5 (run 15), and none of the checks that the test runs on the placed
+# database (floorplan, scan stitching, the early sign-off) reads timing. The full build places
+# with it.
 SIGNOFF      := signoff run signoff/rainstorm_bsc.toml -j $(THREADS)
 SIGNOFF_CI   := $(BUILD)/signoff
 
 .PHONY: test test-model test-function test-early
 test: test-model test-function ci-flow test-early checks checks-fails
+test: export GPL_TIMING_DRIVEN := 0
 
 test-model:
 	$(PYTHON) -m pytest -q tests
