@@ -744,7 +744,9 @@ and little is left to padding.
    more than 40 µm (width and height of their box together), is cut into groups of at most 24
    registers by halving along the longer side of the box. Each group gets a copy of its ICG at the
    centre of the group, on the same clock, enable and test enable nets, and the registers hang
-   directly on the copy's output with no buffer. Every ICG is LVT and sized by its register count
+   directly on the copy's output with no buffer. An ICG that is not cut moves to the centre of
+   its registers too, since the placer puts it beside its enable logic (in run 14 one stood 25 µm
+   from its 24 registers and read 68 ps of clock-pin slew at TT). Every ICG is LVT and sized by its register count
    (ICGx1 up to 8, ICGx2 up to 16, ICGx3 up to 24). On run 12's placement this gave 976 groups
    from 364 ICGs.
 #. The tree builder builds one tree for each clock root, to the ICG clock pins and the few
@@ -758,17 +760,24 @@ and little is left to padding.
    read more than 55 ps at TT after routing, against sign-off's 60 ps.
    Groups that still end more than 30 ps ahead of the tree's latest register get a chain of
    BUFx2 LVT buffers up to that point. Where the ICG drives only registers, the chain sits
-   between the ICG and its registers and ends in a BUFx6f that drives them, so that it toggles
-   only while the gate is open. In run 14, 782 of the 786 groups padded in the first round took
+   between the ICG and its registers and ends in a BUFx6f that drives them from their centre,
+   so that it toggles only while the gate is open. In run 14, 782 of the 786 groups padded in the first round took
    their chain behind the gate, and idle power fell from 18.8% to 10.6% of full load.
 #. Each SRAM clock pin gets its own BUFx8 from the ungated tree net whose arrival, plus the
    buffer's timed delay, comes nearest 40 ps ahead of the mean register arrival, but no more
    than 50 ps ahead of the latest register, so that the pins stay inside the skew window. Every
    pick is timed, and the buffer keeps the best one, counting lateness in full and lead at a
-   quarter, since BUFx2 padding ahead of the buffer can delay a pin but not advance it.
+   quarter, since BUFx2 padding ahead of the buffer can delay a pin but not advance it. Each
+   pin's own target is later by 0.39 ps for each µm from its buffer to the pin: from the tree to
+   the final layout of run 14 the SRAM clock pins came earlier than the registers by that much
+   more for each µm of their buffers' wires (8 to 93 µm), since the placement estimate of those
+   wires is too slow. Padding ahead of a buffer goes in one BUFx2 at a time, each timed, until
+   the pin is within 8 ps of its target.
 
-Every tree cell is legalised once, its move reported, and then fixed, so that no later
-legalisation moves it. The skew check runs on the repaired tree with placement estimates, at SS,
+Every tree cell (ICG, tree buffer, padding buffer, SRAM clock buffer) goes to the nearest free
+site of a row when it is made, and is fixed there, so that the detailed placer moves logic cells
+around it and no legalisation moves it after it has been timed; each step reports how far its
+cells stand from the point asked, and each legalisation how far tree cells moved. The skew check runs on the repaired tree with placement estimates, at SS,
 TT and FF, against 60 ps, and on the final layout against 80 ps. On run 12's placement the
 registers arrived from 327.2 to 378.8 ps at SS (mean 346.1 ps) with 569 padding buffers, no tree
 cell moved more than 1.64 µm, and the skew on placement estimates read 53.0, 46.5 and 50.6 ps at
