@@ -245,6 +245,38 @@ with each. Where a fix is judged by run 13 or run 14, the run's record gives the
        timed again (60.1 ps on the repaired tree), and the SRAM clock wires come out about 30 ps
        faster than estimated after routing (81.1 ps on the final layout).
      - ``make check-clock-skew-tree``, ``make check-clock-skew``
+   * - C12
+     - Four drivers of run 14 stood at one end of their 24 registers: three padding chain drivers
+       placed at their gate, and one gate that was not split and kept the placer's place beside
+       its enable logic (72.06 ps of clock-pin slew at TT on 53 pins). Placing the chains at the
+       centre instead and leaving them to the detailed placer moved 2,388 tree cells after they
+       had been timed, one by 18.41 µm (trial on run 14's placement).
+     - high
+     - Every gate, split or whole, stands at its registers' centre, and a chain behind a gate at
+       the centre of the registers that it drives. Every tree cell goes to the nearest free site
+       when it is made and is fixed there (specification, Clock gating). Run 15 moved no tree
+       cell in either legalisation and read no clock pin over 55 ps at TT on its routed block.
+     - sign-off clocks, the tree stage's log
+   * - C13
+     - Run 14's SRAM clock pins came 40 to 79 ps earlier from the tree to the final layout while
+       the registers came 44.8 ps earlier, 0.39 ps more for each µm of the SRAM clock buffer's
+       wire, and the two pads of ``u_raw_sram3`` were counted at 18 ps each and never timed.
+     - high
+     - Each SRAM pin's target is later by 0.39 ps a µm of its buffer's wire, and its pads go in
+       one at a time, each timed. Run 15 read 49.8 ps on the repaired tree and 62.9 ps on the final
+       layout, with every SRAM pin inside the registers' spread.
+     - ``make check-clock-skew-tree``, ``make check-clock-skew``
+   * - C14
+     - In run 15 one unnamed register, ``_127201_``, drove 198 NAND2 and OA211 inputs near the
+       pixel output through two buffers, and their nets (84 and 114 loads within 26 µm) read up to
+       302 ps at their loads behind 71 ps at their driver after routing. The ECO upsized their drivers to
+       BUFx24 without effect, since the wire makes the slew, and its last round then put one
+       BUFx4 after each driver on the old wire, which no round judged (163 pins over the limit).
+     - high
+     - Open. A fix that splits such a net's loads into groups of 16, each behind its own
+       buffer, with a further ECO round to judge the new wires, is written and not yet built.
+       The register's fanout itself is a cause to take at the RTL, as the window select was.
+     - sign-off electrical
 
 .. list-table::
    :header-rows: 1

@@ -177,19 +177,19 @@ adds to it, so the two levels share the rail's limit.
      - Source
    * - Feed points
      - 45 for VDD, 50 for VSS
-     - run 11, Power grid hand-off table
+     - run 15, Power grid hand-off table
    * - Share of M7 tracks taken by the grid
-     - 4.88% (at most 30%)
-     - run 11, ``make check-grid-share``
+     - 4.85% (at most 30%)
+     - run 15, ``make check-grid-share``
    * - Static IR drop, 3 mW added per SRAM
-     - VDD 2.71%, VSS 2.41% of 0.7 V (at most 3%)
-     - run 11, ``make check-ir-table``
+     - VDD 2.66%, VSS 2.04% of 0.7 V (at most 3%)
+     - run 15, ``make check-ir-table``
    * - Power at full load, typical corner
-     - 31.0 mW in standard cells and 25.4 mW of SRAM Liberty power
-     - run 11, Power grid hand-off table
+     - 24.2 mW in standard cells and 25.4 mW of SRAM Liberty power
+     - run 15, Power grid hand-off table
    * - Standard-cell power with the stream idle
-     - 3.712 mW, 12.4% of 29.814 mW at full load with wires estimated from placement
-     - run 11, ``make check-idle-power``
+     - 2.785 mW, 12.0% of 23.190 mW at full load on the final layout
+     - run 15, ``make check-idle-power``
    * - Each of the rows above for the delivered block
      - renewed from the deciding run
      -
@@ -213,23 +213,23 @@ block's clock pins against your own registers with the figures below.
      - Spread over every ``clk_pix`` sink
      - Source
    * - SS
-     - 325.8 ps
-     - 81.1 ps (269.7 to 350.8 ps)
-     - run 14, ``make check-clock-skew`` and ``signoff`` clocks
+     - 291.4 ps
+     - 62.9 ps (266.4 to 329.3 ps)
+     - run 15, ``make check-clock-skew`` and ``signoff`` clocks
    * - TT
-     - 241.2 ps
-     - 61.7 ps (203.1 to 264.8 ps)
-     - run 14, ``make check-clock-skew`` and ``signoff`` clocks
+     - 215.7 ps
+     - 56.3 ps (195.4 to 251.7 ps)
+     - run 15, ``make check-clock-skew`` and ``signoff`` clocks
    * - FF
-     - 194.5 ps
-     - 53.4 ps (166.9 to 220.3 ps)
-     - run 14, ``make check-clock-skew`` and ``signoff`` clocks
+     - 173.7 ps
+     - 52.3 ps (155.9 to 208.2 ps)
+     - run 15, ``make check-clock-skew`` and ``signoff`` clocks
 
-The spread is taken over every ``clk_pix`` register and SRAM clock pin of run 14's final layout
+The spread is taken over every ``clk_pix`` register and SRAM clock pin of run 15's final layout
 with its extracted parasitics, one corner to a session, each arrival midway between the early and
-the late path. The mean is sign-off's mean arrival at the registers. The earliest pins are the
-SRAM clocks (269.7 to 306.5 ps at SS), so the spread over the registers alone is narrower. At SS
-it exceeds the block's own 80 ps limit by 1.1 ps (see the README).
+the late path. The mean is the mean arrival at the registers. The SRAM clock pins lie inside the
+registers' spread at every corner (271.3 to 286.1 ps at SS, 201.5 to 216.2 at TT, 163.3 to
+177.9 at FF), so the spread is the registers' own, within the block's 80 ps limit.
 
 Hold is repaired inside the block with a margin, so that flat timing at the top level does not
 find new hold misses at the block's registers.
@@ -256,14 +256,18 @@ find new hold misses at the block's registers.
    * - Worst hold slack after the ECO
      - +10.0 ps at FF, +26.5 ps at SS
      - run 14
+   * - Worst hold slack after the ECO
+     - +9.6 ps at FF, +14.2 ps at TT, +16.3 ps at SS
+     - run 15, ``signoff`` slack
    * - Hold margin kept in the delivered block
-     - 10.0 ps at FF, as planned
-     - run 14
+     - 9.6 ps at FF, 0.4 ps under the planned 10
+     - run 15
 
 Runs 11 and 12 lost the margin when their ECO routed every net again. Run 13's ECO routes only
 the nets that it changes, and lost it when the changed cells were legalised next to the upsized
 clock gates, before its routing. Run 14's second ECO round repairs hold on the routed result of
-the first and kept the margin.
+the first and kept the margin. In run 15 the second round planned 10.0 ps at FF and its routing
+left 9.6 ps; leave those 0.4 ps at the top as well.
 
 Resets
 ======
@@ -378,17 +382,17 @@ the chains are ordered on the clock tree.
    * - 0, 1, 3, 5
      - ``clk_pix``
      - ``scan_in[i]``, ``scan_out[i]``
-     - 1,765 flops each (run 14)
+     - 1,765 flops each (run 15)
    * - 2, 4, 6
      - ``clk_pix``
      - ``scan_in[i]``, ``scan_out[i]``
-     - 1,766 flops each (run 14)
+     - 1,766 flops each (run 15)
    * - 7
      - ``clk_cfg``
      - ``scan_in[7]``, ``scan_out[7]``
-     - 74 flops (run 14)
+     - 74 flops (run 15)
    * - all
      -
      -
-     - 12,432 flops, each pattern out after exactly its chain length (run 14, ``make
+     - 12,432 flops, each pattern out after exactly its chain length (run 15, ``make
        check-scan-shift`` on the final netlist)

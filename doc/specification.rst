@@ -761,8 +761,9 @@ and little is left to padding.
    Groups that still end more than 30 ps ahead of the tree's latest register get a chain of
    BUFx2 LVT buffers up to that point. Where the ICG drives only registers, the chain sits
    between the ICG and its registers and ends in a BUFx6f that drives them from their centre,
-   so that it toggles only while the gate is open. In run 14, 782 of the 786 groups padded in the first round took
-   their chain behind the gate, and idle power fell from 18.8% to 10.6% of full load.
+   so that it toggles only while the gate is open. In run 14, 782 of the 786 groups padded in
+   the first round took their chain behind the gate, and idle power fell from 18.8% to 10.6% of
+   full load.
 #. Each SRAM clock pin gets its own BUFx8 from the ungated tree net whose arrival, plus the
    buffer's timed delay, comes nearest 40 ps ahead of the mean register arrival, but no more
    than 50 ps ahead of the latest register, so that the pins stay inside the skew window. Every
@@ -777,19 +778,26 @@ and little is left to padding.
 Every tree cell (ICG, tree buffer, padding buffer, SRAM clock buffer) goes to the nearest free
 site of a row when it is made, and is fixed there, so that the detailed placer moves logic cells
 around it and no legalisation moves it after it has been timed; each step reports how far its
-cells stand from the point asked, and each legalisation how far tree cells moved. The skew check runs on the repaired tree with placement estimates, at SS,
-TT and FF, against 60 ps, and on the final layout against 80 ps. On run 12's placement the
+cells stand from the point asked, and each legalisation how far tree cells moved. The skew
+check runs on the repaired tree with placement estimates, at SS, TT and FF, against 60 ps, and on
+the final layout against 80 ps. On run 12's placement the
 registers arrived from 327.2 to 378.8 ps at SS (mean 346.1 ps) with 569 padding buffers, no tree
 cell moved more than 1.64 µm, and the skew on placement estimates read 53.0, 46.5 and 50.6 ps at
 SS, TT and FF (runs, run 13). In run 14 the registers arrived from 347.0 to 395.1 ps at SS (mean
 370.5 ps) on the repaired tree, the SRAM clock pins from 335.0 to 361.8 ps, and the skew on
 placement estimates read 60.1 ps at SS, 0.1 ps over the budget; on the final layout it read
-81.1 ps at SS against 80 (runs, run 14).
+81.1 ps at SS against 80 (runs, run 14). In run 15, on a timing-driven placement, the balancing
+used 790 padding buffers, no tree cell moved in either legalisation, the registers arrived from
+325.9 to 375.6 ps at SS (mean 343.9 ps) on the repaired tree and the SRAM clock pins from 332.6
+to 354.8 ps; the skew read 49.8, 43.0 and 39.8 ps at SS, TT and FF on placement estimates, and
+62.9, 56.3 and 52.3 ps on the final layout, with the SRAM pins inside the registers' spread
+(runs, run 15).
 
 A second gating level would put gated flops two ICG delays (about 130 ps at SS) behind ungated
 port registers, beyond the skew limit. Skew over every ``clk_pix`` sink, SRAM clock pins included,
-stays within 80 ps at every corner. The port registers stay within sign-off's 50 ps of the mean. The SRAM clock pins are placed early in the
-skew window, which absorbs most of the macros' 50 ps hold time.
+stays within 80 ps at every corner. The port registers stay within sign-off's 50 ps of the mean.
+The SRAM clock pins are placed early in the skew window, which absorbs most of the macros' 50 ps
+hold time.
 
 Scan
 ====

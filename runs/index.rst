@@ -173,3 +173,14 @@ standard cells without fill, taps and decap.
      - 79,511
      - 11,729
      - Run 14: padding behind the clock gates, gates sized by slew, test enables buffered
+   * - 15
+     - 2f094ad
+     - make signoff from an empty folder at one commit, alone on the machine on eight cores
+     - +11.9 after the ECO (-10.8 at global route, +11.9 planned and routed in both ECO rounds)
+     - 0.0
+     - +9.6 ps at FF after the ECO
+     - 0
+     - 0 router violations after the ECO; DRC and LVS passed
+     - 75,202
+     - 11,353
+     - Run 15: tree cells on free sites, timing-driven placement, SRAM clock wire allowance

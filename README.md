@@ -8,10 +8,10 @@ back in at every output site. Six cameras share the block one frame at a time, e
 context selected by the tag on the frame's first beat. The block is one flat level on ASAP7 with
 the stack cut to M1 to M7, clocked at 1.0 GHz, with nine 256x128 SRAMs.
 
-![Floorplan of run 14's final layout](doc/routed.png)
+![Floorplan of run 15's final layout](doc/routed.png)
 
 The picture (`scripts/layout_picture.py`, which `make picture` runs on the final DEF) shows run
-14's final layout as a floorplan. The nine SRAMs stand in one row along the south edge in
+15's final layout as a floorplan. The nine SRAMs stand in one row along the south edge in
 data-flow order (raw 0 to 3, luma 0 to 2, ratio 0 and 1, west to east), with the standard cells in
 the band above and in the channels between them. The M7 supply straps run north to south (VDD red,
 VSS blue). The pixel input enters on the west side, the pixel output leaves on the east, and the
@@ -20,76 +20,77 @@ signal routing of M2 to M6 is left out.
 
 ## Status
 
-The design is **not signed off**. Run 14 built the full-size design with `make signoff` from an
-empty build folder at one commit (3e8c627), with no stop and no change of the checkout, on eight
-cores of its own. It took 3 hours 32 minutes to the last check, 2 hours 43 minutes of it to the
-views (detailed routing 39 minutes, the ECO's two rounds 67). Its verdict is SIGNOFF FAIL with 28
-checks passed and one failed: clocks, on the clock-pin slew at TT (72.06 ps against 60 on 53 of
-12,477 clock pins). The pending list at that commit held no sign-off row, since every row of run
-13 aimed at a fix that was in the run, and sign-off fails a row under which nothing fails. The
-project's own checks all pass except the clock skew, which reads 60.1 ps on the repaired tree
-against its 60 ps budget and 81.1 ps on the final layout against 80. Figures below come from run
-14 unless a row names another run; its record is in the run table (runs, Runs).
+The design is **not signed off**. Run 15 built the full-size design with `make signoff` from an
+empty build folder at one commit (2f094ad), with no stop and no change of the checkout, alone on
+the machine on eight cores. It took 3 hours 27 minutes to the views (timing-driven placement 13 minutes, detailed routing
+45, the ECO's two rounds 88), and the sign-off command 43 minutes more (06:44 to 10:56 UTC). Its
+verdict is SIGNOFF FAIL with 27 checks passed and two failed: electrical, on data slew (0.421 ns
+against 0.32 on 163 pins), and record, since `runs/signoff.csv` still held run 14's figures and
+run 15's cell area (11,353 against 11,729 um2), power and wire length moved by more than the
+record's tolerance. The pending list at that commit held no sign-off row, since run 14's only row
+(clock-pin slew) aimed at a fix that was in the run, and sign-off fails a row under which nothing
+fails. Every project check passes, the clock skew
+included (49.8 ps on the repaired tree against 60, 62.9 ps on the final layout against 80).
+Figures below come from run 15 unless a row names another run; its record is in the run table
+(runs, Runs).
 
-Later commits (to the release commit below) change only documents, records, the pending list,
-the power hand-off table, the layout picture and its script; no flow input differs from 3e8c627.
-With the clock-pin slew row in signoff/pending, a whole sign-off run on run 14's database at
-commit d85226d gave SIGNOFF OPEN and wrote `runs/signoff.csv` (see Release 1.0).
+What run 15 closed against run 14: the clock-pin slew at TT (sign-off clocks passes; no clock pin
+over 55 ps at TT on the routed block, against 62), the clock skew on the repaired tree (49.8 ps,
+against 60.1) and on the final layout (62.9 ps, against 81.1), and the tree cell that the first
+legalisation moved 18.28 um (no tree cell moved in any legalisation). Every clock gate and every
+padding chain now stands at the centre of its registers, each tree cell goes to a free site when
+it is made, the SRAM clock targets allow for their wires, and global placement is timing-driven.
 
-What run 14 closed against run 13: the final netlist now matches (structure, equivalence, RTL,
-crossings and all 24 gate-level bench runs pass, and every scan chain shifts through at exactly
-its length), data slew (0 pins over, against 330), idle power (10.6% of full load, against
-18.8%), hold margin (+10.0 ps at FF, as planned, against +2.1), and sign-off's power and IR.
-Setup is met at +7.2 ps at SS. Most padding buffers (2,067 of 2,232) now sit between a clock gate
-and its registers, so they toggle only while the gate is open, and gates step stronger where
-their registers' slew is high. The test enable nets of the split gates are buffered after the split.
-
-What it did not close: clock-pin slew at TT on 53 pins behind four drivers that sit at one end of
-their 24 registers, and the clock skew by 0.1 ps on the repaired tree and 1.1 ps on the final
-layout. Each is listed under What is open with its cause.
+What it did not close: data slew. The ECO's last round put one BUFx4 after each of two buffers
+that drive 84 and 114 gate inputs from one register (`_127201_`), on their old wires, and the
+routed block read 163 pins over sign-off's 0.32 ns (0.421 ns at worst). The cause and the fix,
+written and not yet built, are under What is open.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| bit-exact against the model | every output pixel | the bench's 16 items pass on RTL; all 24 gate-level runs pass on the final netlist | `signoff` bench and gatesim, run 14 |
-| equivalence of the final netlist | every register | passed against the synthesized netlist (12,477 registers) and the RTL; no net with two drivers | `signoff` equiv, rtl and structure, run 14 |
-| throughput | 2 input pixels per cycle on 2,048-pixel lines | 2.000 | bench run `workload`, run 14 |
-| raw-to-ratio latency, worst pair | 18 cycles at most | 17 | `make check-latency`, run 14 |
-| `clk_pix` setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | met, +7.2 ps after the ECO | `signoff` slack, run 14 |
-| hold | slack >= 0 | met at every corner, +10.0 ps at FF after the ECO | `signoff` slack, run 14 |
-| `clk_cfg` 250 MHz, scan shift 100 MHz | slack >= 0 | met at every corner in both modes | `signoff` slack, run 14 |
-| skew within `clk_pix`, SRAM clock pins included | 80 ps at most | 81.1 ps at SS (missed), 61.7 at TT, 53.4 at FF on the final layout; 60.1 ps at SS on the repaired tree against its 60 ps budget (missed) | `make check-clock-skew` and `make check-clock-skew-tree`, run 14 |
-| port registers near the mean clock arrival | sign-off's 50 ps window | met (23.5 ps) | `signoff` clocks, run 14 |
-| clock-pin slew at TT | sign-off's 60 ps | 72.06 ps on 53 of 12,477 clock pins (missed) | `signoff` clocks, run 14 |
-| data slew | sign-off's 0.32 ns | met, no pin over | `signoff` electrical, run 14 |
-| SLVT cells | 25% at most | 15.9% of 79,511 cells | `make check-slvt-share` on the final netlist, run 14 |
-| flops behind clock gates | 90% at least | 99.9% of 12,477 synthesized flops | `make check-gated-flops`, run 14 |
-| idle power against full load | 15% at most | 10.6% (2.659 of 25.092 mW, typical corner) | `make check-idle-power`, run 14 |
-| layers | M1 to M7 only, grid at most 30% of M7 tracks | stack and grid on M1 to M7; the grid takes 4.85% of M7 tracks; no shape above M7 in the GDS | `make check-grid-share` and the views' GDS layer check, run 14 |
-| static IR drop, 3 mW per SRAM | 3% per rail | VDD 2.67%, VSS 2.11% (own check); sign-off's IR check passed | `make check-ir-table` and `signoff` ir, run 14 |
-| outline | 1.6:1 at 48% starting utilization, fixed at RTL freeze | die 285.984 x 178.740 um (1.6000:1, 51,116.8 um2); the frozen netlist fills the core to 48.04%, the netlist after the window select change to 47.61% | `make check-utilization`, run 14 |
+| bit-exact against the model | every output pixel | the bench's 16 items pass on RTL; all 24 gate-level runs pass on the final netlist | `signoff` bench and gatesim, run 15 |
+| equivalence of the final netlist | every register | passed against the synthesized netlist and the RTL; no net with two drivers | `signoff` equiv, rtl and structure, run 15 |
+| throughput | 2 input pixels per cycle on 2,048-pixel lines | 2.000 | bench run `workload`, run 15 |
+| raw-to-ratio latency, worst pair | 18 cycles at most | 17 | `make check-latency`, run 15 |
+| `clk_pix` setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | met, +11.9 ps after the ECO | `signoff` slack, run 15 |
+| hold | slack >= 0 | met at every corner, +9.6 ps at FF after the ECO | `signoff` slack, run 15 |
+| `clk_cfg` 250 MHz, scan shift 100 MHz | slack >= 0 | met at every corner in both modes | `signoff` slack, run 15 |
+| skew within `clk_pix`, SRAM clock pins included | 80 ps at most | 62.9 ps at SS, 56.3 at TT, 52.3 at FF on the final layout; 49.8 ps at SS on the repaired tree against its 60 ps budget | `make check-clock-skew` and `make check-clock-skew-tree`, run 15 |
+| port registers near the mean clock arrival | sign-off's 50 ps window | met (36.8 ps) | `signoff` clocks, run 15 |
+| clock-pin slew at TT | sign-off's 60 ps | met | `signoff` clocks, run 15 |
+| data slew | sign-off's 0.32 ns | 0.421 ns on 163 pins (missed) | `signoff` electrical, run 15 |
+| SLVT cells | 25% at most | 12.0% of 75,202 cells | `make check-slvt-share` on the final netlist, run 15 |
+| flops behind clock gates | 90% at least | 99.9% of 12,477 synthesized flops | `make check-gated-flops`, run 15 |
+| idle power against full load | 15% at most | 12.0% (2.785 of 23.190 mW, typical corner) | `make check-idle-power`, run 15 |
+| layers | M1 to M7 only, grid at most 30% of M7 tracks | stack and grid on M1 to M7; the grid takes 4.85% of M7 tracks; no shape above M7 in the GDS | `make check-grid-share` and the views' GDS layer check, run 15 |
+| static IR drop, 3 mW per SRAM | 3% per rail | VDD 2.66%, VSS 2.04% (own check); sign-off's IR check passed | `make check-ir-table` and `signoff` ir, run 15 |
+| outline | 1.6:1 at 48% starting utilization, fixed at RTL freeze | die 285.984 x 178.740 um (1.6000:1, 51,116.8 um2); the frozen netlist fills the core to 48.04%, the netlist after the window select change to 47.61% | `make check-utilization`, run 15 |
 | standard cells, first estimate | about 50,000 | | the requirements (an estimate) |
-| standard cells, plan corrected from run 1's per-unit counts at `H_TAPS` 3 | about 85,600 (specification, Planned size) | 71,842 synthesized, 79,511 placed in the final database | run 14 |
-| routing and layout | no router violation, DRC and LVS clean | 0 router violations after the ECO; routing, DRC and LVS passed (35,618 markers of rules that stock blocks break too are not judged) | `signoff` routing, drc, lvs, run 14 |
-| mutants | 85% of 30 and 70% of 20 | passed (93.3% and 100%), the same two survivors as before (specification, Verification) | `signoff` mutants, run 14 |
-| coverage | 90% of lines and branches | passed (99.7% and 99.7%) | `signoff` coverage, run 14 |
-| scan | eight chains, full scan | 8 chains, 12,432 flops, every pattern out after exactly its chain length | `make check-scan-shift`, run 14 |
+| standard cells, plan corrected from run 1's per-unit counts at `H_TAPS` 3 | about 85,600 (specification, Planned size) | 71,842 synthesized, 75,202 placed in the final database | run 15 |
+| routing and layout | no router violation, DRC and LVS clean | 0 router violations after the ECO; routing, DRC and LVS passed (34,975 markers of rules that stock blocks break too are not judged) | `signoff` routing, drc, lvs, run 15 |
+| mutants | 85% of 30 and 70% of 20 | passed (93.3% and 100%), the same two survivors as before (specification, Verification) | `signoff` mutants, run 15 |
+| coverage | 90% of lines and branches | passed (99.7% and 99.7%) | `signoff` coverage, run 15 |
+| scan | eight chains, full scan | 8 chains, 12,432 flops, every pattern out after exactly its chain length | `make check-scan-shift`, run 15 |
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README, with the figures of run 14 (`make signoff`
-from an empty build folder at commit 3e8c627). It is tagged nowhere. Its flow inputs are those of
-3e8c627; the commits between change only documents, records, the pending list, the power hand-off
-table and the layout picture. The block is not signed off, and the release bars cannot pass while
-an item stays open.
+Release 1.0 is the commit that carries this README, with the figures of run 15 (`make signoff`
+from an empty build folder at commit 2f094ad). It is tagged nowhere. Its flow inputs are those of
+2f094ad, except the test target's placement setting (CI places without timing-driven
+reweighting); the commits between change only that, documents, records, the pending list and
+the power hand-off table. The block is not signed off, and the release bars cannot pass while an
+item stays open.
 
-| run on run 14's database | commit | verdict |
+| run on run 15's database | commit | verdict |
 |---|---|---|
-| `make signoff` (run 14) | 3e8c627 | SIGNOFF FAIL: 28 passed; failed: clocks (no sign-off row in signoff/pending) |
-| `signoff run signoff/rainstorm_bsc.toml --record` | d85226d | SIGNOFF OPEN: 27 passed; open: clocks (the clock-pin slew row); record not applicable, since the run writes it |
-| `signoff run signoff/rainstorm_bsc.toml --release` | d85226d | SIGNOFF FAIL: 28 passed; failed: clocks, since the release bars allow no open item |
+| `make signoff` (run 15) | 2f094ad | SIGNOFF FAIL: 27 passed; failed: electrical (no sign-off row in signoff/pending), record (`runs/signoff.csv` held run 14's figures) |
+| `signoff run signoff/rainstorm_bsc.toml --record` | 9fdda42 | RECORD_VERDICT |
+| `signoff run signoff/rainstorm_bsc.toml --release` | 9fdda42 | RELEASE_VERDICT |
 
-The project's own checks on run 14 all pass except the clock skew on the repaired tree (60.1 ps
-against 60) and on the final layout (81.1 ps against 80).
+The project's own checks on run 15 all pass. Release 1.0 was first named on run 14 (commit
+3e8c627), whose record and release runs gave SIGNOFF OPEN and SIGNOFF FAIL on the clock-pin slew;
+run 15 replaces it, since it closes the clock-pin slew and the clock skew and misses only data
+slew (runs, run 15).
 
 ## RTL freeze
 
@@ -145,27 +146,24 @@ and the utilization check's tolerance is half a point for that reason.
 
 ## What is open
 
-- Clock-pin slew at TT, 72.06 ps against 60 on 53 pins (signoff/pending). The pins lie behind
-  four drivers of 24 registers each: three padding chain drivers (BUFx8 after the ECO) and one
-  gate at the top of its sizing ladder (`_126923_`, ICGx5). Each sits at one end of its registers
-  or 25 um from them, because a gate that is not split keeps the placer's location and its chain
-  is placed at the gate. The fix is to place every gate and every chain's last buffer at the
-  centre of its registers; no run has built with it.
-- Clock skew on the repaired tree, 60.1 ps at SS against its 60 ps budget: the padding ahead of
-  the SRAM clock buffer of `u_raw_sram3` took it 11 ps ahead of its target, since the padding is
-  not timed again after it is added.
-- Clock skew on the final layout, 81.1 ps at SS against 80: the SRAM clock pins come out about
-  30 ps earlier after routing than on the tree's estimates, more than the registers do, so the
-  earliest SRAM pin leads the latest register. Run 13 showed the same shift. The SRAM clock
-  target should allow for it.
-- Timing-driven global placement was tried beside run 14 up to the routed block (runs, run 14). It
-  gained about 12 ps of setup on the global routes and 10 ps on the routed block, with 3.6% fewer
-  cells, for nine minutes more placement. It is not in the flow yet, since no full run has built
-  with it.
+- Data slew, 0.421 ns against 0.32 on 163 pins (signoff/pending). One unnamed register,
+  `_127201_`, drives 198 NAND2 and OA211 inputs near the pixel output through two buffers from
+  the placement's repair, on nets of 84 and 114 loads within 26 um. After routing the loads read
+  up to 302 ps behind 71 ps at the driver (12 fF of wire), so the wire, not the driver, makes the
+  slew. The ECO upsized both drivers to BUFx24 without effect, and its second and last round then
+  put one BUFx4 after each, which drove all the loads on the old wire; the new nets had no
+  extracted wire, so the round's plan read no pin over. A fix, written and not yet built, splits
+  such a net's loads by location into groups of 16, each behind its own buffer, and lets a third
+  ECO round judge the new wires. The register's fanout is also a cause to take at the RTL, as the
+  window select was.
+- Hold margin at FF: 9.6 ps after the ECO against the planned 10 (the second round planned 10.0).
 - The SRAM clock lead is aimed against the mean and the latest register, not against each
   macro's own channel registers, and it is set at SS only.
-- The tree's first legalisation still moves one leaf buffer 18.28 um from the SRAM row into a
-  macro channel (before the balancing times it). A leaf of its own in each channel is not built.
+- The SRAM clock wire allowance (0.39 ps a um) is fitted on run 14 alone. In run 15 the SRAM
+  clock pins came 52 to 75 ps earlier from the tree to the final layout, the registers 52.5 ps on
+  average, so the pins stayed inside the registers' spread.
+- Nine clock gates whose registers' centre has no free row near it stand 2 to 17.90 um from
+  that centre, on the nearest free site (before the tree is timed).
 - The utilization check's tolerance is half a point, because the window select change after
   freeze took the frozen outline from 48.04% to 47.61%.
 - Two mutants of the current draw survive the bench; they and one of an earlier draw are argued
@@ -182,7 +180,7 @@ and the sign-off command `signoff`, which judges every build and is the project'
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: model tests, `signoff --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan and scan check, `signoff --early` on the placed database, and the project's own checks with their failing demonstrations |
+| `make test` | the test command: model tests, `signoff --only lock,design,bench,coverage,mutants`, the flow through global placement (without timing-driven reweighting, see the Makefile) with the floorplan and scan check, `signoff --early` on the placed database, and the project's own checks with their failing demonstrations |
 | `make place` | synthesis, floorplan, scan swap, taps, power grid, placement and scan stitching |
 | `make global-route`, `make route` | the clock tree with its balancing, timing repair, and global or detailed routing |
 | `make views` | ECO, finish, GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
