@@ -156,6 +156,9 @@ and the utilization check's tolerance is half a point for that reason.
   such a net's loads by location into groups of 16, each behind its own buffer, and lets a third
   ECO round judge the new wires. The register's fanout is also a cause to take at the RTL, as the
   window select was.
+- Sign-off's record check failed in run 15, since `runs/signoff.csv` held run 14's figures and
+  the placement change moved cell area, power and wire length beyond its tolerance. The record
+  run on run 15's database renews the file (see Release 1.0).
 - Hold margin at FF: 9.6 ps after the ECO against the planned 10 (the second round planned 10.0).
 - The SRAM clock lead is aimed against the mean and the latest register, not against each
   macro's own channel registers, and it is set at SS only.
