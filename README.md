@@ -194,10 +194,11 @@ and the sign-off command `signoff`, which judges every build and is the project'
 
 `build/` holds every result and can be deleted at any time; each stage reruns only when the
 content of its inputs changes. `.ci/run`, which runs `make test`, passed from an empty build folder
-with an empty HOME in 19 minutes at commit 4073b48 (the flow of run 14 with the new picture
-script), on seven cores beside run 14's ECO, against the 20-minute aim, mostly the mutants,
-synthesis and the power grid. Run 14's stages took 2 hours 43 minutes to the views on 8 threads,
-39 minutes of it in detailed routing and 67 in the ECO's two rounds.
+with an empty HOME in 23 minutes at commit 6207d84 (the flow of run 15 with the test's placement
+setting), on seven cores beside the record and release runs on run 15's database, against the
+20-minute aim; it read 19 minutes at 4073b48 beside run 14's ECO. Run 15's stages took 3 hours
+27 minutes to the views on 8 threads, 13 minutes of it in timing-driven placement, 45 in detailed
+routing and 88 in the ECO's two rounds.
 
 ## Repository
 
