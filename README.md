@@ -84,8 +84,8 @@ item stays open.
 | run on run 15's database | commit | verdict |
 |---|---|---|
 | `make signoff` (run 15) | 2f094ad | SIGNOFF FAIL: 27 passed; failed: electrical (no sign-off row in signoff/pending), record (`runs/signoff.csv` held run 14's figures) |
-| `signoff run signoff/rainstorm_bsc.toml --record` | 9fdda42 | RECORD_VERDICT |
-| `signoff run signoff/rainstorm_bsc.toml --release` | 9fdda42 | RELEASE_VERDICT |
+| `signoff run signoff/rainstorm_bsc.toml --record` | 9fdda42 | not ended when this README was written; started at 10:57 UTC on 4 cores |
+| `signoff run signoff/rainstorm_bsc.toml --release` | 9fdda42 | not ended when this README was written; started at 10:57 UTC on 4 cores |
 
 The project's own checks on run 15 all pass. Release 1.0 was first named on run 14 (commit
 3e8c627), whose record and release runs gave SIGNOFF OPEN and SIGNOFF FAIL on the clock-pin slew;
