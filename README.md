@@ -22,24 +22,25 @@ signal routing of M2 to M6 is left out.
 
 The design is **not signed off**. Run 15 built the full-size design with `make signoff` from an
 empty build folder at one commit (2f094ad), with no stop and no change of the checkout, alone on
-the machine on eight cores. It took 3 hours 27 minutes to the views (timing-driven placement 13 minutes, detailed routing
-45, the ECO's two rounds 88), and the sign-off command 43 minutes more (06:44 to 10:56 UTC). Its
-verdict is SIGNOFF FAIL with 27 checks passed and two failed: electrical, on data slew (0.421 ns
-against 0.32 on 163 pins), and record, since `runs/signoff.csv` still held run 14's figures and
-run 15's cell area (11,353 against 11,729 um2), power and wire length moved by more than the
-record's tolerance. The pending list at that commit held no sign-off row, since run 14's only row
-(clock-pin slew) aimed at a fix that was in the run, and sign-off fails a row under which nothing
-fails. Every project check passes, the clock skew
-included (49.8 ps on the repaired tree against 60, 62.9 ps on the final layout against 80).
-Figures below come from run 15 unless a row names another run; its record is in the run table
+the machine on eight cores until its last own check (the IR table), beside which the record and
+release runs on its database started. It took 3 hours 27 minutes to the views (timing-driven
+placement 13 minutes, detailed routing 45, the ECO's two rounds 88), and 4 hours 13 minutes to
+its last check (06:44 to 10:58 UTC). Its verdict is SIGNOFF FAIL with 27 checks passed and two
+failed: electrical, on data slew (0.421 ns against 0.32 on 163 pins), and record, since
+`runs/signoff.csv` still held run 14's figures and run 15's cell area (11,353 against 11,729
+um2), power and wire length moved by more than the record's tolerance. The pending list at that
+commit held no sign-off row, since run 14's only row (clock-pin slew) aimed at a fix that was in
+the run, and sign-off fails a row under which nothing fails. Every project check passes, the
+clock skew included (49.8 ps on the repaired tree against 60, 62.9 ps on the final layout
+against 80). Figures below come from run 15 unless a row names another run; its record is in the run table
 (runs, Runs).
 
 What run 15 closed against run 14: the clock-pin slew at TT (sign-off clocks passes; no clock pin
 over 55 ps at TT on the routed block, against 62), the clock skew on the repaired tree (49.8 ps,
 against 60.1) and on the final layout (62.9 ps, against 81.1), and the tree cell that the first
-legalisation moved 18.28 um (no tree cell moved in any legalisation). Every clock gate and every
-padding chain now stands at the centre of its registers, each tree cell goes to a free site when
-it is made, the SRAM clock targets allow for their wires, and global placement is timing-driven.
+legalisation moved 18.28 um (no tree cell moved in any legalisation). Every clock gate, and
+every padding chain behind a gate, now stands at the centre of its registers, each tree cell goes
+to a free site when it is made, the SRAM clock targets allow for their wires, and global placement is timing-driven.
 
 What it did not close: data slew. The ECO's last round put one BUFx4 after each of two buffers
 that drive 84 and 114 gate inputs from one register (`_127201_`), on their old wires, and the
