@@ -85,10 +85,12 @@ item stays open.
 | run on run 15's database | commit | verdict |
 |---|---|---|
 | `make signoff` (run 15) | 2f094ad | SIGNOFF FAIL: 27 passed; failed: electrical (no sign-off row in signoff/pending), record (`runs/signoff.csv` held run 14's figures) |
-| `signoff run signoff/rainstorm_bsc.toml --record` | 9fdda42 | not ended when this README was written; started at 10:57 UTC on 4 cores |
-| `signoff run signoff/rainstorm_bsc.toml --release` | 9fdda42 | not ended when this README was written; started at 10:57 UTC on 4 cores |
+| `signoff run signoff/rainstorm_bsc.toml --record` | 9fdda42 | SIGNOFF OPEN: 27 passed; open: electrical (the data slew row); record not applicable, since the run writes it (`runs/signoff.csv` renewed) |
+| `signoff run signoff/rainstorm_bsc.toml --release` | 9fdda42 | SIGNOFF FAIL: 27 passed; failed: electrical, since the release bars allow no open item, and record, since it ran beside the record run and read run 14's `runs/signoff.csv` before that run renewed it |
 
-The project's own checks on run 15 all pass. Release 1.0 was first named on run 14 (commit
+Both ran side by side on four cores each from 10:57 to about 12:12 UTC; the commits after 9fdda42
+that landed while they ran change only documents, records and the Makefile's test target, none of
+which sign-off reads. The project's own checks on run 15 all pass. Release 1.0 was first named on run 14 (commit
 3e8c627), whose record and release runs gave SIGNOFF OPEN and SIGNOFF FAIL on the clock-pin slew;
 run 15 replaces it, since it closes the clock-pin slew and the clock skew and misses only data
 slew (runs, run 15).
@@ -157,9 +159,10 @@ and the utilization check's tolerance is half a point for that reason.
   such a net's loads by location into groups of 16, each behind its own buffer, and lets a third
   ECO round judge the new wires. The register's fanout is also a cause to take at the RTL, as the
   window select was.
-- Sign-off's record check failed in run 15, since `runs/signoff.csv` held run 14's figures and
-  the placement change moved cell area, power and wire length beyond its tolerance. The record
-  run on run 15's database renews the file (see Release 1.0).
+- Sign-off's record check failed in run 15 and in the release run beside the record run, since
+  `runs/signoff.csv` held run 14's figures and the placement change moved cell area, power and
+  wire length beyond its tolerance. The record run on run 15's database renewed the file (see
+  Release 1.0); no release run has read the renewed file yet.
 - Hold margin at FF: 9.6 ps after the ECO against the planned 10 (the second round planned 10.0).
 - The SRAM clock lead is aimed against the mean and the latest register, not against each
   macro's own channel registers, and it is set at SS only.
