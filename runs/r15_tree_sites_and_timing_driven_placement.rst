@@ -176,6 +176,22 @@ run 14's figures: run 15's cell area, power and wire length moved by 3.2%, 2.4% 
 timing-driven placement and the smaller tree, beyond the record's tolerance; a record run on run
 15's database renews the file.
 
+Record and release runs
+-----------------------
+
+With the data slew row in signoff/pending (commit 9fdda42), two sign-off runs on run 15's
+database ran side by side on four cores each from 10:57 to about 12:12 UTC.
+
+.. code-block:: text
+
+   --record:  SIGNOFF OPEN rainstorm_bsc (not signed off): 27 passed; open: electrical; not
+              applicable: frozen, antenna, rebuilt, levels, faults, record
+   --release: SIGNOFF FAIL rainstorm_bsc (not signed off): 27 passed; failed: electrical, record;
+              not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record run wrote ``runs/signoff.csv`` with run 15's figures at its end; the release run had
+read the earlier file, so its record check failed on the same three figures as run 15's.
+
 Before and after
 ----------------
 
