@@ -263,7 +263,7 @@ $(ROUTED_SPEF): $(DETAIL_ROUTE_DB) flow/extract.tcl
 $(ECO_DIR)/eco.stamp: $(DETAIL_ROUTE_DB) $(ROUTED_SPEF) FORCE
 	$(call stamp,$(DETAIL_ROUTE_DB) $(ROUTED_SPEF) flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/eco_clock_drivers.tcl flow/eco_known_pins.txt \
 	  $(CORNER_INPUTS) $(RCX_RULES),$(SETUP_MARGIN) $(HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_HOLD_BUFFER_DELAY) $(GRT_LAYER_ADJUSTMENTS) \
-	  $(ROUTE_THREADS) $(FILL_CELLS) $(ECO_PORT_BUFFER) $(ECO_PORT_REACH) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_CLOCK_SPLIT) $(ECO_CLOCK_SPAN) \
+	  $(ROUTE_THREADS) $(FILL_CELLS) $(ECO_PORT_BUFFER) $(ECO_PORT_REACH) $(ECO_SLEW_MARGIN) $(ECO_SLEW_BUFFER) $(ECO_SLEW_GROUP) $(ECO_CLOCK_SLEW) $(ECO_CLOCK_SPLIT) $(ECO_CLOCK_SPAN) \
 	  $(ECO_ROUNDS) $(ECO_ROUTE_ATTEMPTS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(DONT_USE_CELLS))
 
 # Each round of the ECO routes only the nets that it touched. Routing that stops on a pin without

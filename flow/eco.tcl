@@ -136,6 +136,68 @@ proc buffer_after {net_name master name} {
   return $buffer
 }
 
+# Cut a list of {iterm x y} into count groups of near equal size, halving along the longer side
+proc bisect_loads {loads count} {
+  if {$count <= 1} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set first [expr {$count / 2}]
+  set cut [expr {int(round([llength $sorted] * double($first) / $count))}]
+  return [concat [bisect_loads [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [bisect_loads [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+# New buffers between a net's driver and its loads, one for each group of at most size loads
+# by location, each at its group's centre; returns the new buffers' names. A net that drives an
+# output port gets one buffer after its driver instead.
+proc split_loads {net_name master name size} {
+  global block changed
+  set net [$block findNet $net_name]
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set buffer [buffer_after $net_name $master $name]
+      lassign [[$net getFirstOutput] getAvgXY] found x y
+      place_at $buffer $x $y
+      return [list $name]
+    }
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set count [expr {int(ceil([llength $loads] / double($size)))}]
+  set index 0
+  set names {}
+  foreach group [bisect_loads $loads $count] {
+    incr index
+    lappend names ${name}_$index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$index]
+    set buffered [odb::dbNet_create $block ${name}_${index}_net]
+    set xs {}
+    set ys {}
+    foreach load $group {
+      lassign $load iterm x y
+      $iterm disconnect
+      $iterm connect $buffered
+      lappend xs $x
+      lappend ys $y
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    place_at $buffer [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  }
+  return $names
+}
+
 # A new buffer between an output port and its net, whose other loads stay on the net
 proc buffer_port {net_name master name} {
   global block
@@ -169,6 +231,14 @@ proc buffer_before {iterm master name} {
 proc place_at {inst x y} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+}
+
+proc driver_slew {driver_inst} {
+  set worst 0
+  foreach pin [get_pins -of_objects [get_cells $driver_inst] -filter "direction == output"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
 }
 
 proc worst_sink_slew {driver_inst} {
@@ -257,10 +327,15 @@ foreach inst [expr {$first_round ? [$block getInsts] : {}}] {
 puts "eco: $ties tie cells added beside macros"
 
 # 1. Slow data nets
-# Each pin over the limit less the margin names its net's driver; a driver without a larger
-# cell that the flow may use gets a buffer after it instead.
+# Each pin over the limit less the margin names its net's driver. The driver is upsized where its
+# own output is slow. Where the wire makes the slew (the worst load more than twice the driver's
+# own slew), or no larger cell is left, the loads are split by location into groups of at most
+# ECO_SLEW_GROUP, each with a buffer at its centre. In run 15 two select nets of 84 and 114 mux
+# inputs within 26 um read up to 302 ps at their loads behind 71 ps at their driver; the driver
+# went up to BUFx24 without effect, and one buffer after it then drove all the loads on the old
+# wire (163 pins over the limit after routing).
 # A buffered net keeps only its old extracted wire, which no longer describes it, so its driver
-# is not judged again.
+# is not judged again; the next round judges the new nets on their own extracted wires.
 set slew_limit [expr {320.0 * (1.0 - $::env(ECO_SLEW_MARGIN))}]
 set buffered 0
 set buffered_drivers {}
@@ -295,14 +370,16 @@ for {set round 1} {$round <= 3} {incr round} {
   dict for {inst net} $drivers {
     puts [format "eco: slew round %d, %s (%s) drives %s" $round $inst \
       [[[$block findInst $inst] getMaster] getName] $net]
-    if {![upsize $inst "data slew, round $round"]} {
+    set wire_bound [expr {[worst_sink_slew $inst] > 2.0 * [driver_slew $inst]}]
+    if {$wire_bound || ![upsize $inst "data slew, round $round"]} {
       incr buffered
       set name ${prefix}_slew_$buffered
-      set buffer [buffer_after $net $::env(ECO_PORT_BUFFER) $name]
+      set names [split_loads $net $::env(ECO_SLEW_BUFFER) $name $::env(ECO_SLEW_GROUP)]
       lappend buffered_drivers $inst
-      set box [[$block findInst $inst] getBBox]
-      place_at $buffer [$box xMax] [$box yMin]
-      dict set changed $name "data slew, round $round: buffer after $inst"
+      foreach buffer $names {
+        dict set changed $buffer [format "data slew, round %d: one of %d buffers after %s (%s)" $round \
+          [llength $names] $inst [expr {$wire_bound ? "slew made by the wire" : "no larger cell"}]]
+      }
     }
   }
   puts "eco: slew round $round, [dict size $drivers] drivers over [format %.0f $slew_limit] ps"

@@ -139,6 +139,10 @@ export ECO_PORT_BUFFER       := BUFx4_ASAP7_75t_R
 export ECO_PORT_REACH        := 80
 # A driver whose routed slew at SS comes within this share of the limit is upsized.
 export ECO_SLEW_MARGIN       := 0.10
+# A net whose slew the wire makes is split into groups of at most this many loads, each behind
+# its own buffer (flow/eco.tcl).
+export ECO_SLEW_BUFFER       := BUFx4_ASAP7_75t_R
+export ECO_SLEW_GROUP        := 16
 # A clock gate whose output slew at TT exceeds this many ps gets the next larger gate.
 export ECO_CLOCK_SLEW        := 55
 # A clock net that is split for slew is cut into groups that span about this many um at most.
@@ -147,10 +151,12 @@ export ECO_CLOCK_SLEW        := 55
 # put a capture clock 120 ps ahead of its launch clock.
 export ECO_CLOCK_SPLIT       := 0
 export ECO_CLOCK_SPAN        := 30
-# The first round and one round of slew, swap and hold repair on its routed and extracted result.
-# Run 13 ran one round only, for time, and its slew step, planned on estimated wires, left one
-# BUFx4f driving 108 test enable pins at 1.072 ns once routed. A routing took about 25 minutes on
-# 8 threads in run 13 (593 nets).
-export ECO_ROUNDS            := 2
+# The first round and up to two rounds of slew, swap and hold repair, each on the routed and
+# extracted result of the round before; a round that changes nothing ends the stage. Run 13 ran
+# one round only, for time, and its slew step, planned on estimated wires, left one BUFx4f
+# driving 108 test enable pins at 1.072 ns once routed. Run 15's second and last round buffered
+# two select nets whose new wires no round judged (163 pins over the limit after routing), so a
+# third round may follow. A routing took about 25 minutes on 8 threads in run 13 (593 nets).
+export ECO_ROUNDS            := 3
 # Routing attempts in a round before it gives up on pins without an access point
 export ECO_ROUTE_ATTEMPTS    := 4
