@@ -273,10 +273,11 @@ with each. Where a fix is judged by run 13 or run 14, the run's record gives the
        BUFx24 without effect, since the wire makes the slew, and its last round then put one
        BUFx4 after each driver on the old wire, which no round judged (163 pins over the limit).
      - high
-     - Open. A fix that splits such a net's loads into groups of 16, each behind its own
-       buffer, with a further ECO round to judge the new wires, is written and not yet built.
-       The register's fanout itself is a cause to take at the RTL, as the window select was.
-     - sign-off electrical
+     - Fixed in run 16. The ECO splits a net whose worst load reads more than twice its
+       driver's slew into groups of at most 16 loads by location, each behind its own buffer, and
+       a third round judges the new wires. Run 16 read 0.287 ns at worst against 0.32. The
+       register's fanout stays in the RTL, since no limit is broken.
+     - sign-off electrical (runs, run 16)
 
 .. list-table::
    :header-rows: 1

@@ -8,10 +8,9 @@ the west and east edges, its register port, clocks and resets on the north edge,
 ports on the south edge. The behaviour at the ports is given in the Port and register interface,
 and the design in the Rainstorm-BSC specification.
 
-The block is not signed off yet. Every figure below names the run of the run table that produced
-it. The block that you receive comes from the run whose ``make signoff`` signs it off, called the
-deciding run here. Where a figure can only come from that run, the row says "renewed from the
-deciding run".
+The block is signed off by run 16 of the run table, and the views that you receive are that
+run's. Every figure below names the run that produced it. Where a figure names run 15, run 16
+repeats it, since every stage before the ECO gave the same databases in both runs.
 
 Views
 =====
@@ -113,51 +112,54 @@ The outline is fixed at RTL freeze as a 1.6:1 rectangle, long side west to east,
      - Value
      - Source
    * - Die (the LEF boundary)
-     - 284.472 x 179.820 µm, 51,153.8 µm²
-     - run 11
+     - 285.984 x 178.740 µm (1.6000:1, 51,116.8 µm²)
+     - run 16, LEF abstract and final DEF
    * - Core, inside the die by 2.16 µm on every side
-     - 280.152 x 175.500 µm
-     - run 11
-   * - Die of the delivered LEF
-     - renewed from the deciding run
-     -
+     - 281.664 x 174.420 µm (49,127.8 µm²)
+     - run 16, rows of the final DEF
    * - Layers
      - M1 to M7, with no shape above M7
-     - run 11, sign-off
+     - run 16, GDS layer check of ``make views`` and ``signoff`` routing
 
-The pins stand in four groups. The spans below follow from the floorplan's pin regions on run 11's
-outline, with x from the west edge and y from the south edge of the die. The position of each pin
-comes from the LEF.
+The pins stand in four groups, with x from the west edge and y from the south edge of the die. The
+floorplan confines each group to a region of its edge on the fixed outline, and the pin placer
+picks the positions inside it by wire length, so in run 16 each group takes only part of its
+region. Take the position of each pin from the LEF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 40 8 8 34
+   :widths: 8 28 6 6 28 24
 
    * - Edge
      - Ports
      - Pins
      - Layer
-     - Span in run 11
+     - Region of the floorplan
+     - Pin centres in run 16
    * - West
      - ``pix_in_*``
      - 31
      - M4
-     - y from 87.24 to 176.66 µm, beside the logic band
+     - y from 87.24 to 175.58 µm, beside the logic band
+     - y from 87.95 to 90.83 µm
    * - East
      - ``pix_out_*``
      - 31
      - M4
      - y from 2.16 to 86.16 µm, beside the macro row
+     - y from 83.24 to 86.12 µm
    * - North
      - ``cfg_*``, ``clk_pix``, ``rst_pix_n``, ``clk_cfg``, ``rst_cfg_n``
      - 79
      - M5
-     - x from 102.24 to 182.24 µm, the die centre line ± 40 µm
+     - x from 102.99 to 182.99 µm, the die centre line ± 40 µm
+     - x from 137.39 to 182.99 µm
    * - South
      - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 17
      - M5
-     - x from 202.64 to 281.31 µm, east of the last macro
+     - x from 202.64 to 282.82 µm, east of the last macro
+     - x from 202.67 to 204.20 µm
 
 Power
 =====
@@ -177,22 +179,19 @@ adds to it, so the two levels share the rail's limit.
      - Source
    * - Feed points
      - 45 for VDD, 50 for VSS
-     - run 15, Power grid hand-off table
+     - run 16, Power grid hand-off table
    * - Share of M7 tracks taken by the grid
      - 4.85% (at most 30%)
-     - run 15, ``make check-grid-share``
+     - run 16, ``make check-grid-share``
    * - Static IR drop, 3 mW added per SRAM
      - VDD 2.66%, VSS 2.04% of 0.7 V (at most 3%)
-     - run 15, ``make check-ir-table``
+     - run 16, ``make check-ir-table``
    * - Power at full load, typical corner
      - 24.2 mW in standard cells and 25.4 mW of SRAM Liberty power
-     - run 15, Power grid hand-off table
+     - run 16, Power grid hand-off table
    * - Standard-cell power with the stream idle
-     - 2.785 mW, 12.0% of 23.190 mW at full load on the final layout
-     - run 15, ``make check-idle-power``
-   * - Each of the rows above for the delivered block
-     - renewed from the deciding run
-     -
+     - 2.785 mW, 12.0% of 23.195 mW at full load on the final layout
+     - run 16, ``make check-idle-power``
 
 Clocks
 ======
@@ -213,23 +212,23 @@ block's clock pins against your own registers with the figures below.
      - Spread over every ``clk_pix`` sink
      - Source
    * - SS
-     - 291.4 ps
-     - 62.9 ps (266.4 to 329.3 ps)
-     - run 15, ``make check-clock-skew`` and ``signoff`` clocks
+     - 290.8 ps
+     - 62.2 ps (266.3 to 328.5 ps)
+     - run 16, ``make check-clock-skew`` and ``signoff`` clocks
    * - TT
-     - 215.7 ps
-     - 56.3 ps (195.4 to 251.7 ps)
-     - run 15, ``make check-clock-skew`` and ``signoff`` clocks
+     - 215.1 ps
+     - 55.6 ps (195.3 to 250.9 ps)
+     - run 16, ``make check-clock-skew`` and ``signoff`` clocks
    * - FF
-     - 173.7 ps
-     - 52.3 ps (155.9 to 208.2 ps)
-     - run 15, ``make check-clock-skew`` and ``signoff`` clocks
+     - 173.2 ps
+     - 51.6 ps (155.8 to 207.4 ps)
+     - run 16, ``make check-clock-skew`` and ``signoff`` clocks
 
-The spread is taken over every ``clk_pix`` register and SRAM clock pin of run 15's final layout
+The spread is taken over every ``clk_pix`` register and SRAM clock pin of run 16's final layout
 with its extracted parasitics, one corner to a session, each arrival midway between the early and
 the late path. The mean is the mean arrival at the registers. The SRAM clock pins lie inside the
-registers' spread at every corner (271.3 to 286.1 ps at SS, 201.5 to 216.2 at TT, 163.3 to
-177.9 at FF), so the spread is the registers' own, within the block's 80 ps limit.
+registers' spread at every corner (270.4 to 285.9 ps at SS, 200.7 to 216.1 at TT, 162.5 to
+177.7 at FF), so the spread is the registers' own, within the block's 80 ps limit.
 
 Hold is repaired inside the block with a margin, so that flat timing at the top level does not
 find new hold misses at the block's registers.
@@ -245,29 +244,35 @@ find new hold misses at the block's registers.
      - 10 ps at FF and SS
      - the specification, Timing margins
    * - Worst hold slack after the ECO
-     - -10.6 ps at FF on 17 endpoints
-     - run 11
-   * - Worst hold slack after the ECO
-     - -4.8 ps at FF on 8 endpoints
-     - run 12
-   * - Worst hold slack after the ECO
-     - +2.1 ps at FF, +13.4 ps at SS
-     - run 13
-   * - Worst hold slack after the ECO
-     - +10.0 ps at FF, +26.5 ps at SS
-     - run 14
-   * - Worst hold slack after the ECO
-     - +9.6 ps at FF, +14.2 ps at TT, +16.3 ps at SS
-     - run 15, ``signoff`` slack
+     - +10.0 ps at FF, +14.8 ps at TT, +16.9 ps at SS
+     - run 16, ``signoff`` slack
    * - Hold margin kept in the delivered block
-     - 9.6 ps at FF, 0.4 ps under the planned 10
-     - run 15
+     - 10.0 ps at FF, the planned margin
+     - run 16
 
-Runs 11 and 12 lost the margin when their ECO routed every net again. Run 13's ECO routes only
-the nets that it changes, and lost it when the changed cells were legalised next to the upsized
-clock gates, before its routing. Run 14's second ECO round repairs hold on the routed result of
-the first and kept the margin. In run 15 the second round planned 10.0 ps at FF and its routing
-left 9.6 ps; leave those 0.4 ps at the top as well.
+In run 16 the third ECO round repaired hold on the routed result of the second and its routing
+kept the planned 10 ps at FF. In run 15, with two rounds, 9.6 ps were left. The table below gives the earlier
+runs. Runs 11 and 12 lost the margin when their ECO routed every net again. Run 13's ECO routes
+only the nets that it changes, and lost it when the changed cells were legalised next to the
+upsized clock gates, before its routing. Run 14's second ECO round repairs hold on the routed
+result of the first and kept the margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Worst hold slack after the ECO
+   * - 11
+     - -10.6 ps at FF on 17 endpoints
+   * - 12
+     - -4.8 ps at FF on 8 endpoints
+   * - 13
+     - +2.1 ps at FF, +13.4 ps at SS
+   * - 14
+     - +10.0 ps at FF, +26.5 ps at SS
+   * - 15
+     - +9.6 ps at FF, +16.3 ps at SS
 
 Resets
 ======
@@ -348,10 +353,10 @@ clock arrival at the block's registers, with a minimum delay of 0 outside the bl
        verified.
 
 Every pixel output leaves a flop through a ``BUFx4`` port buffer, and every input that meets
-logic meets a ``BUFx4`` port buffer first (69 port buffers in run 11). ``pix_out_ready`` only
-loads flops through a short select, so the block adds no combinational path between your logic
-and its ports. The ECO put one repeater on ``pix_out_valid`` in run 11, whose flop stands 122 µm
-from its pin.
+logic meets a ``BUFx4`` port buffer first (79 port buffers in run 16, 69 in run 11).
+``pix_out_ready`` only loads flops through a short select, so the block adds no combinational path
+between your logic and its ports. The ECO put one repeater on ``pix_out_valid``, whose flop stands
+99 µm from its pin in run 16 (122 µm in run 11).
 
 Registers
 =========
@@ -382,17 +387,17 @@ the chains are ordered on the clock tree.
    * - 0, 1, 3, 5
      - ``clk_pix``
      - ``scan_in[i]``, ``scan_out[i]``
-     - 1,765 flops each (run 15)
+     - 1,765 flops each (run 16)
    * - 2, 4, 6
      - ``clk_pix``
      - ``scan_in[i]``, ``scan_out[i]``
-     - 1,766 flops each (run 15)
+     - 1,766 flops each (run 16)
    * - 7
      - ``clk_cfg``
      - ``scan_in[7]``, ``scan_out[7]``
-     - 74 flops (run 15)
+     - 74 flops (run 16)
    * - all
      -
      -
-     - 12,432 flops, each pattern out after exactly its chain length (run 15, ``make
+     - 12,432 flops, each pattern out after exactly its chain length (run 16, ``make
        check-scan-shift`` on the final netlist)

@@ -167,12 +167,13 @@ output beat, it keeps ``pix_out_valid`` and the beat unchanged until ``pix_out_r
 Output beats leave in order, and frames leave in the order in which they were taken.
 
 Within a frame the block takes a beat in every cycle in which one is offered, as long as
-``pix_out_ready`` is high. After a malformed last row (short or long) the next start-of-frame beat
-can be accepted into the input buffer early, and ``pix_in_ready`` can then fall within that frame
-until the previous one has drained. Line turns cost no cycle. The throughput figure is
+``pix_out_ready`` is high. Line turns cost no cycle. The throughput figure is
 ``2 x accepted beats / (last - first + 1)``, where ``first`` and ``last`` are the cycles of the
 first and last accepted beat of the frame. On 2,048-pixel lines with ``pix_out_ready`` high it must
-be 2.0. The block holds the input off in these cases only:
+be 2.0. At most one output beat (two pixels) leaves per cycle. When ``pix_out_ready`` is low, the
+output waits and the input is held off, and no data is lost.
+
+The block holds the input off in these cases only:
 
 - Between frames ``pix_in_ready`` falls once the beats already accepted cover every row beat that
   the frame still expects, so the next start-of-frame beat is not accepted. It rises again when
@@ -181,8 +182,9 @@ be 2.0. The block holds the input off in these cases only:
 - The block pads a short line or missing rows.
 - The output queue has no room while ``pix_out_ready`` is low.
 
-At most one output beat (two pixels) leaves per cycle. When ``pix_out_ready`` is low, the output
-waits and the input is held off, and no data is lost.
+After a malformed last row (short or long) the next start-of-frame beat can be accepted into the
+input buffer early, and ``pix_in_ready`` can then fall within that frame until the previous one has
+drained.
 
 Frames
 ======
@@ -190,12 +192,11 @@ Frames
 A frame starts with a beat whose ``pix_in_sof`` is 1, and ``pix_in_cam`` is read on that beat only.
 The block accepts a start-of-frame beat only when every beat of the previous frame has left the
 pipeline into the output queue, and ``pix_in_ready`` stays low for it until then. The beat then
-waits in the input buffer until the output queue has at least three free entries. When the queue
-has that room, this is the cycle after the beat crosses the port, and while the sink keeps the
-queue fuller it is later. The cycle in which the beat leaves the input buffer is the frame
-start. At the frame start the context of the beat's camera is copied into the active set, a
-pending coefficient commit is applied, and the beat becomes beat 0 of row 0. A frame uses this
-copy to its end.
+waits in the input buffer until the output queue has at least three free entries, which is the
+cycle after the beat crosses the port if the queue has that room, and later while the sink keeps
+the queue fuller. The cycle in which the beat leaves the input buffer is the frame start. At the
+frame start the context of the beat's camera is copied into the active set, a pending coefficient
+commit is applied, and the beat becomes beat 0 of row 0. A frame uses this copy to its end.
 
 Each line has ``W/2`` beats, and its last beat carries ``pix_in_eol``. Row ``r`` is complete at its
 ``W/2``-th beat, and the frame's input is complete after ``H`` rows. The block then runs its flush
@@ -310,8 +311,8 @@ STATUS, COUNT and COMMIT
      - Content
    * - STATUS
      - 0
-     - frame active: set at the frame start of an enabled camera, cleared when that frame's last
-       output beat has been issued to the output queue
+     - frame active, set at the frame start of an enabled camera and cleared when that frame's
+       last output beat has been issued to the output queue
    * -
      - 1
      - commit pending, the same as COMMIT bit 0
@@ -640,8 +641,9 @@ alone with the outcomes below. While the chains shift in scan mode both resets a
        ``rst_pix_n`` falls. Register requests wait.
    * - ``rst_cfg_n``
      - the ``clk_cfg`` request and ``cfg_ack``
-     - the captured address, write data and read data, the answer synchronizer, all ``clk_pix``
-       state and the stream
+     - the read data, the answer synchronizer, all ``clk_pix`` state and the stream. The
+       captured address and write data follow the port while ``cfg_req`` is high and no answer
+       is pending, but no transfer starts from them.
      - ``cfg_ack`` low from the first ``clk_cfg`` edge after ``rst_cfg_n`` falls, and no transfer
        starts
 

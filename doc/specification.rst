@@ -104,7 +104,7 @@ Targets
    * - Outline
      - 1.6:1, long side west to east, 48% utilization at floorplan
    * - Size
-     - the corrected plan under Planned size, and at most 100,000 placed standard cells at
+     - the corrected size under Planned size, and at most 100,000 placed standard cells at
        sign-off
 
 The gated-flop share and the idle power ratio are measured at the typical corner. The reason for
@@ -116,7 +116,7 @@ Planned size
 
 The requirements plan about 50,000 placed standard cells, and that figure was an estimate. Run 1
 of the run table, a trial synthesis at four horizontal taps, measured 88,848 cells and synthesized
-each large unit on its own. Its per-unit counts correct the plan. Every allowed value of
+each large unit on its own. Its per-unit counts correct the planned size. Every allowed value of
 ``H_TAPS`` lands far above 50,000, so ``H_TAPS`` is 3, the value that comes nearest, and the design
 is neither padded nor cut to reach a size.
 
@@ -159,22 +159,28 @@ is neither padded nor cut to reach a size.
    * - Original estimate
      - about 50,000
      - the requirements, opening statement
-   * - Corrected plan at ``H_TAPS`` = 3
+   * - Corrected size at ``H_TAPS`` = 3
      - about 85,600
      - per-unit counts of run 1
-   * - Measured at ``H_TAPS`` = 3
+   * - Frozen netlist at ``H_TAPS`` = 3
      - 74,354 after synthesis
      - synthesis of run 11
+   * - Current netlist at ``H_TAPS`` = 3
+     - 71,842 after synthesis, 75,202 placed in the final database
+     - run 15, sign-off report
 
 Run 2 synthesized the block at three taps for the first time and measured 87,692 cells, within
-3% of the corrected plan. Run 4 then picked the coefficients of both scalers with a registered
+3% of the corrected size. Run 4 then picked the coefficients of both scalers with a registered
 one-hot phase, which removed about 16,000 cells of the wide shifters that synthesis had built for
 the binary phase index. That change is the main reason why the count of the frozen RTL lies about
-11,000 cells below the corrected plan.
+11,000 cells below the corrected size. After RTL freeze, a change of the raw store's window
+selects, which gives each window row its own source register and each raw word its own beat
+register, took the count down to run 15's figure in the table.
 
 Placement adds the clock tree, the hold buffers and the port buffers to the synthesized count.
 The final database of run 11 holds 91,710 placed standard cells. Run 12 ordered the scan chains by
-clock leaf, needed 6,209 fewer hold buffers, and ended with 86,588.
+clock leaf, needed 6,209 fewer hold buffers, and ended with 86,588. Run 15's placed count is in
+the table.
 
 In area the first estimate was 9,100 µm² of standard cells. Run 1 measured 11,100 µm² at four taps
 and run 11 measured 10,055.5 µm² at three taps after synthesis, which sets the outline under
@@ -635,7 +641,7 @@ the second quad of ratio word ``2w+1``. Its word is read at ``t = I(4w-1)``.
      - ``t+17``
 
 The worst pair takes 17 cycles against the limit of 18, which leaves 1 spare, and the latency
-check measured the same 17 in run 11. The seed stage of the lane was split in two after the first
+check measured the same 17 in run 15. The seed stage of the lane was split in two after the first
 placement (run 2), where leading one, normalize and tables in one cycle missed the period by
 237 ps. The lane arithmetic may take one more stage at most. With input gaps every stage waits on
 its valid bit, and the raw and ratio rows stay aligned.
@@ -746,9 +752,10 @@ and little is left to padding.
    centre of the group, on the same clock, enable and test enable nets, and the registers hang
    directly on the copy's output with no buffer. An ICG that is not cut moves to the centre of
    its registers too, since the placer puts it beside its enable logic (in run 14 one stood 25 µm
-   from its 24 registers and read 68 ps of clock-pin slew at TT). Every ICG is LVT and sized by its register count
-   (ICGx1 up to 8, ICGx2 up to 16, ICGx3 up to 24). On run 12's placement this gave 976 groups
-   from 364 ICGs.
+   from its 24 registers and read 68 ps of clock-pin slew at TT). Every ICG is LVT and sized by
+   its register count (ICGx1 up to 8, ICGx2 up to 16, ICGx3 up to 24). On run 12's placement
+   this gave 976 groups from 364 ICGs. On run 15's placement 177 ICGs were cut, which added 604
+   copies and gave 966 groups.
 #. The tree builder builds one tree for each clock root, to the ICG clock pins and the few
    ungated registers, with its sinks clustered ten to a leaf buffer within 40 µm and the wires
    estimated on M5, the layer that the tree is routed on. Its own insertion-delay model is off,
@@ -757,7 +764,8 @@ and little is left to padding.
    register count asks for, towards the median of the groups' latest register arrival at SS. An
    ICG also steps up, whatever its arrival, while the estimated slew at its registers exceeds
    70 ps at SS, and steps down only below 35 ps. On run 13 no gate under 70 ps on the estimates
-   read more than 55 ps at TT after routing, against sign-off's 60 ps.
+   read more than 55 ps at TT after routing, against sign-off's 60 ps. In run 15 the worst
+   clock-pin slew at TT was 52.8 ps on the final layout (``signoff`` clocks).
    Groups that still end more than 30 ps ahead of the tree's latest register get a chain of
    BUFx2 LVT buffers up to that point. Where the ICG drives only registers, the chain sits
    between the ICG and its registers and ends in a BUFx6f that drives them from their centre,
@@ -769,29 +777,52 @@ and little is left to padding.
    than 50 ps ahead of the latest register, so that the pins stay inside the skew window. Every
    pick is timed, and the buffer keeps the best one, counting lateness in full and lead at a
    quarter, since BUFx2 padding ahead of the buffer can delay a pin but not advance it. Each
-   pin's own target is later by 0.39 ps for each µm from its buffer to the pin: from the tree to
-   the final layout of run 14 the SRAM clock pins came earlier than the registers by that much
-   more for each µm of their buffers' wires (8 to 93 µm), since the placement estimate of those
-   wires is too slow. Padding ahead of a buffer goes in one BUFx2 at a time, each timed, until
-   the pin is within 8 ps of its target.
+   pin's own target is later by 0.39 ps for each µm from its buffer to the pin, because the
+   placement estimate of those wires is too slow. From the tree to the final layout of run 14 the
+   SRAM clock pins came earlier than the registers by that much more for each µm of their
+   buffers' wires (8 to 93 µm). Padding ahead of a buffer goes in one BUFx2 at a time, each
+   timed, until the pin is within 8 ps of its target.
 
 Every tree cell (ICG, tree buffer, padding buffer, SRAM clock buffer) goes to the nearest free
 site of a row when it is made, and is fixed there, so that the detailed placer moves logic cells
-around it and no legalisation moves it after it has been timed; each step reports how far its
-cells stand from the point asked, and each legalisation how far tree cells moved. The skew
-check runs on the repaired tree with placement estimates, at SS, TT and FF, against 60 ps, and on
-the final layout against 80 ps. On run 12's placement the
-registers arrived from 327.2 to 378.8 ps at SS (mean 346.1 ps) with 569 padding buffers, no tree
-cell moved more than 1.64 µm, and the skew on placement estimates read 53.0, 46.5 and 50.6 ps at
-SS, TT and FF (runs, run 13). In run 14 the registers arrived from 347.0 to 395.1 ps at SS (mean
-370.5 ps) on the repaired tree, the SRAM clock pins from 335.0 to 361.8 ps, and the skew on
-placement estimates read 60.1 ps at SS, 0.1 ps over the budget; on the final layout it read
-81.1 ps at SS against 80 (runs, run 14). In run 15, on a timing-driven placement, the balancing
-used 790 padding buffers, no tree cell moved in either legalisation, the registers arrived from
-325.9 to 375.6 ps at SS (mean 343.9 ps) on the repaired tree and the SRAM clock pins from 332.6
-to 354.8 ps; the skew read 49.8, 43.0 and 39.8 ps at SS, TT and FF on placement estimates, and
-62.9, 56.3 and 52.3 ps on the final layout, with the SRAM pins inside the registers' spread
-(runs, run 15).
+around it and no legalisation moves it after it has been timed. Each step reports how far its
+cells stand from the point asked, and each legalisation how far tree cells moved. The skew check
+runs on the repaired tree with placement estimates, at SS, TT and FF, against 60 ps, and on the
+final layout against 80 ps. The tree gave the results below, each taken from the record of its
+run (runs, Run 13, Run 14 and Run 15).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 16 20 18
+
+   * - Placement
+     - Padding buffers
+     - Registers at SS on the repaired tree
+     - SRAM clock pins at SS
+     - Skew on placement estimates (SS, TT, FF)
+     - Skew on the final layout
+   * - run 12 (record of run 13)
+     - 569
+     - 327.2 to 378.8 ps (mean 346.1 ps)
+     -
+     - 53.0, 46.5 and 50.6 ps
+     -
+   * - run 14
+     -
+     - 347.0 to 395.1 ps (mean 370.5 ps)
+     - 335.0 to 361.8 ps
+     - 60.1 ps at SS, 0.1 ps over the budget
+     - 81.1 ps at SS, over the 80 ps limit
+   * - run 15, timing-driven
+     - 790
+     - 325.9 to 375.6 ps (mean 343.9 ps)
+     - 332.6 to 354.8 ps
+     - 49.8, 43.0 and 39.8 ps
+     - 62.9, 56.3 and 52.3 ps
+
+On run 12's placement no tree cell moved more than 1.64 µm, and in run 15 no tree cell moved in
+either legalisation. In run 15 the SRAM clock pins stayed inside the registers' spread on the
+final layout.
 
 A second gating level would put gated flops two ICG delays (about 130 ps at SS) behind ungated
 port registers, beyond the skew limit. Skew over every ``clk_pix`` sink, SRAM clock pins included,
@@ -807,10 +838,10 @@ Full scan uses ASAP7 SDFH flops. An odb script swaps them in and stitches the ch
 take seven strips of equal flop count from west to east. Chain 7 is a short chain on ``clk_cfg``.
 No chain crosses a clock, so no lockup latch is needed. Once the clock tree is built, each chain is
 ordered leaf by leaf on it, which took the hold buffers of the tree's repair from 10,838 in run 11
-to 4,629 in run 12. The test enables of the ICGs take ``scan_en``. The first stages of the
-synchronizers keep plain flops and stay off the chains, so no chain ends on one. Shift runs at
-100 MHz on both clocks. The scan ports are in the RTL from the start, and ``scan_out`` is tied low
-until the chains are stitched.
+to 4,629 in run 12. The tree's repair in run 15 inserted 2,045. The test enables of the ICGs take
+``scan_en``. The first stages of the synchronizers keep plain flops and stay off the chains, so no
+chain ends on one. Shift runs at 100 MHz on both clocks. The scan ports are in the RTL from the
+start, and ``scan_out`` is tied low until the chains are stitched.
 
 Floorplan
 =========
@@ -826,35 +857,46 @@ of sites (0.054 µm). The die adds a margin of 2.16 µm on every side of the cor
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 30 36
+   :widths: 24 18 29 29
 
    * - Item
      - First estimate
      - Frozen netlist, run 11
+     - Current netlist, run 15
    * - Standard cells after synthesis
      - 9,100 µm²
      - 10,055.5 µm²
+     - 9,841.5 µm²
    * - Scan swap
      - not counted
      - 905.6 µm² (12,422 flops)
+     - 906.3 µm² (12,432 flops)
    * - Nine macros of 16.72 x 84 µm
      - 12,640 µm²
+     - 12,640.3 µm²
      - 12,640.3 µm²
    * - Core area at 48%
      - 45,290 µm²
      - 49,169.6 µm²
-   * - Core at 1.6:1
-     - about 269 x 168 µm
-     - 280.152 x 175.500 µm (1.596:1, 48.00%)
+     -
+   * - Core
+     - about 269 x 168 µm at 1.6:1
+     - 280.152 x 175.500 µm (1.596:1, 48.00%), sized from this netlist
+     - 281.664 x 174.420 µm (49,127.8 µm², 47.61%), the fixed outline
    * - Die
      -
-     - 284.472 x 179.820 µm (51,153.8 µm²)
+     - 284.472 x 179.820 µm (1.582:1, 51,153.8 µm²)
+     - 285.984 x 178.740 µm (1.6000:1, 51,116.8 µm²)
 
-The outline is fixed at RTL freeze from the frozen netlist. It is 1.6:1 within one row pair, with
-the long side west to east and the core at 48% utilization, and the floorplan takes it as fixed
-figures instead of sizing the core again from each netlist. The die is the boundary that the LEF
-abstract gives. Sign-off reads its area as ``die_area_um2``, which must stay between 50,900 and
-51,160 µm².
+The run 15 figures come from its floorplan, its utilization check and its final DEF. Up to run 12
+the floorplan sized the core from each netlist. The outline is now fixed at RTL freeze, as a die
+of 1.6:1 within one row pair with nearly the area of run 11's, the long side west to east. The
+floorplan takes it as fixed figures (``CORE_WIDTH``, ``CORE_HEIGHT``, ``CORE_MARGIN``) instead of
+sizing the core again. The frozen netlist fills this core to 48.04% (23,601.4 of 49,127.8 µm²).
+The window select change after freeze took 214 µm² of cells off, so run 15 fills it to 47.61%,
+and the utilization check allows half a point either side of 48% for that reason. The die is the
+boundary that the LEF abstract gives. Sign-off reads its area as ``die_area_um2``, which must stay
+between 50,900 and 51,160 µm².
 
 Macro row
 ---------
@@ -916,8 +958,9 @@ height these 194 µm² need 5.8 µm of rows. The channel is 12 µm wide, and the
 pin escape of the 2 x 267 macro pins on M2 to M4 and for the repair buffers.
 
 The row is therefore 150.48 µm of macros and five channels of 12 µm, 210.48 µm long. In the
-outline of run 11 it runs from x = 2.16 to 212.64 µm, which leaves an east region 69.7 µm wide
-beside the row. The logic band above the row is 175.5 - 84 - 1.08 = 90.4 µm high.
+fixed outline it runs from x = 2.16 to 212.64 µm (run 15's floorplan), which leaves an east
+region 281.664 - 210.48 = 71.2 µm wide beside the row. The logic band above the row is
+174.42 - 84 - 1.08 = 89.3 µm high.
 
 Logic band and pins
 -------------------
@@ -1003,9 +1046,9 @@ Power grid
 The top level feeds VDD and VSS at M7 points on a 30 µm pitch, and sign-off's ``power.sources``
 places them the same way. M7 has a 64 nm pitch, so each 30 µm period holds about 468 tracks. The
 two straps of a period may block at most 140 of them (30%), which is about 9 µm of blocked width
-for the pair. Two straps of 0.544 µm block far less than that, and run 11 measured 4.88% of the M7
-tracks under the grid (8.45% of M5 and 15.77% of M6). The Power grid hand-off table gives the share
-of every layer and the IR drop of each rail.
+for the pair. Two straps of 0.544 µm block far less than that, and run 15 measured 4.85% of the M7
+tracks under the grid (8.56% of M5 and 16.03% of M6, ``make check-grid-share``). The Power grid
+hand-off table gives the share of every layer and the IR drop of each rail.
 
 Static IR drop is at most 3% of the supply on each rail (VDD drop and VSS rise). It is analysed at
 the workload's power with 3 mW added to each of the nine SRAMs, 27 mW in all. Sign-off adds the

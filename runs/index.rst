@@ -184,3 +184,14 @@ standard cells without fill, taps and decap.
      - 75,202
      - 11,353
      - Run 15: tree cells on free sites, timing-driven placement, SRAM clock wire allowance
+   * - 16
+     - 2701223 (signoff/pending of a69a801)
+     - make signoff from an empty folder, on eight cores, with an ECO trial, CI and the record run on the other seven
+     - +11.9 after the ECO (-10.8 at global route, +11.9 planned and routed in all three ECO rounds)
+     - 0.0
+     - +10.0 ps at FF after the ECO
+     - 0
+     - 0 router violations after the ECO; DRC and LVS passed; SIGNOFF PASS
+     - 75,226
+     - 11,355
+     - Run 16: slow data nets split by location in the ECO, and a third ECO round

@@ -8,10 +8,10 @@ back in at every output site. Six cameras share the block one frame at a time, e
 context selected by the tag on the frame's first beat. The block is one flat level on ASAP7 with
 the stack cut to M1 to M7, clocked at 1.0 GHz, with nine 256x128 SRAMs.
 
-![Floorplan of run 15's final layout](doc/routed.png)
+![Floorplan of run 16's final layout](doc/routed.png)
 
 The picture (`scripts/layout_picture.py`, which `make picture` runs on the final DEF) shows run
-15's final layout as a floorplan. The nine SRAMs stand in one row along the south edge in
+16's final layout as a floorplan. The nine SRAMs stand in one row along the south edge in
 data-flow order (raw 0 to 3, luma 0 to 2, ratio 0 and 1, west to east), with the standard cells in
 the band above and in the channels between them. The M7 supply straps run north to south (VDD red,
 VSS blue). The pixel input enters on the west side, the pixel output leaves on the east, and the
@@ -20,80 +20,62 @@ signal routing of M2 to M6 is left out.
 
 ## Status
 
-The design is **not signed off**. Run 15 built the full-size design with `make signoff` from an
-empty build folder at one commit (2f094ad), with no stop and no change of the checkout, alone on
-the machine on eight cores until its last own check (the IR table), beside which the record and
-release runs on its database started. It took 3 hours 27 minutes to the views (timing-driven
-placement 13 minutes, detailed routing 45, the ECO's two rounds 88), and 4 hours 13 minutes to
-its last check (06:44 to 10:58 UTC). Its verdict is SIGNOFF FAIL with 27 checks passed and two
-failed: electrical, on data slew (0.421 ns against 0.32 on 163 pins), and record, since
-`runs/signoff.csv` still held run 14's figures and run 15's cell area (11,353 against 11,729
-um2), power and wire length moved by more than the record's tolerance. The pending list at that
-commit held no sign-off row, since run 14's only row (clock-pin slew) aimed at a fix that was in
-the run, and sign-off fails a row under which nothing fails. Every project check passes, the
-clock skew included (49.8 ps on the repaired tree against 60, 62.9 ps on the final layout
-against 80). Figures below come from run 15 unless a row names another run; its record is in the run table
-(runs, Runs).
+The design is **signed off** by run 16: `make signoff` from an empty build folder, started at
+commit 2701223 on eight cores, gave SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt,
+levels and faults not applicable), and every project check passed. While it ran, commit a69a801
+dropped the data slew row from signoff/pending ahead of the sign-off step, which alone reads that
+file, so every file that the run read is a69a801's. The run was not alone on the machine: an ECO
+trial, CI and the record run used the other seven cores beside it (runs, run 16). It took 3
+hours 38 minutes to the views (12:49 to 16:27 UTC) and 4 hours 23 minutes to its last check.
+Figures below come from run 16.
 
-What run 15 closed against run 14: the clock-pin slew at TT (sign-off clocks passes; no clock pin
-over 55 ps at TT on the routed block, against 62), the clock skew on the repaired tree (49.8 ps,
-against 60.1) and on the final layout (62.9 ps, against 81.1), and the tree cell that the first
-legalisation moved 18.28 um (no tree cell moved in any legalisation). Every clock gate, and
-every padding chain behind a gate, now stands at the centre of its registers, each tree cell goes
-to a free site when it is made, the SRAM clock targets allow for their wires, and global placement is timing-driven.
-
-What it did not close: data slew. The ECO's last round put one BUFx4 after each of two buffers
-that drive 84 and 114 gate inputs from one register (`_127201_`), on their old wires, and the
-routed block read 163 pins over sign-off's 0.32 ns (0.421 ns at worst). The cause and the fix,
-written and not yet built, are under What is open.
+Run 16 closed the last miss of run 15, the data slew (0.421 ns on 163 pins in run 15, 0.287 ns at
+worst now against 0.32). The ECO now splits a routed net whose wire makes the slew into groups of
+at most 16 loads by location, each behind its own buffer, and a third ECO round judges the new
+wires. The same third round brought the hold margin at FF back to the planned 10 ps (9.6 in run
+15). Every stage before the ECO wrote databases byte for byte equal to run 15's.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| bit-exact against the model | every output pixel | the bench's 16 items pass on RTL; all 24 gate-level runs pass on the final netlist | `signoff` bench and gatesim, run 15 |
-| equivalence of the final netlist | every register | passed against the synthesized netlist and the RTL; no net with two drivers | `signoff` equiv, rtl and structure, run 15 |
-| throughput | 2 input pixels per cycle on 2,048-pixel lines | 2.000 | bench run `workload`, run 15 |
-| raw-to-ratio latency, worst pair | 18 cycles at most | 17 | `make check-latency`, run 15 |
-| `clk_pix` setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | met, +11.9 ps after the ECO | `signoff` slack, run 15 |
-| hold | slack >= 0 | met at every corner, +9.6 ps at FF after the ECO | `signoff` slack, run 15 |
-| `clk_cfg` 250 MHz, scan shift 100 MHz | slack >= 0 | met at every corner in both modes | `signoff` slack, run 15 |
-| skew within `clk_pix`, SRAM clock pins included | 80 ps at most | 62.9 ps at SS, 56.3 at TT, 52.3 at FF on the final layout; 49.8 ps at SS on the repaired tree against its 60 ps budget | `make check-clock-skew` and `make check-clock-skew-tree`, run 15 |
-| port registers near the mean clock arrival | sign-off's 50 ps window | met (36.8 ps) | `signoff` clocks, run 15 |
-| clock-pin slew at TT | sign-off's 60 ps | met | `signoff` clocks, run 15 |
-| data slew | sign-off's 0.32 ns | 0.421 ns on 163 pins (missed) | `signoff` electrical, run 15 |
-| SLVT cells | 25% at most | 12.0% of 75,202 cells | `make check-slvt-share` on the final netlist, run 15 |
-| flops behind clock gates | 90% at least | 99.9% of 12,477 synthesized flops | `make check-gated-flops`, run 15 |
-| idle power against full load | 15% at most | 12.0% (2.785 of 23.190 mW, typical corner) | `make check-idle-power`, run 15 |
-| layers | M1 to M7 only, grid at most 30% of M7 tracks | stack and grid on M1 to M7; the grid takes 4.85% of M7 tracks; no shape above M7 in the GDS | `make check-grid-share` and the views' GDS layer check, run 15 |
-| static IR drop, 3 mW per SRAM | 3% per rail | VDD 2.66%, VSS 2.04% (own check); sign-off's IR check passed | `make check-ir-table` and `signoff` ir, run 15 |
-| outline | 1.6:1 at 48% starting utilization, fixed at RTL freeze | die 285.984 x 178.740 um (1.6000:1, 51,116.8 um2); the frozen netlist fills the core to 48.04%, the netlist after the window select change to 47.61% | `make check-utilization`, run 15 |
+| bit-exact against the model | every output pixel | the bench's 16 items pass on RTL; all 24 gate-level runs pass on the final netlist | `signoff` bench and gatesim, run 16 |
+| equivalence of the final netlist | every register | passed against the synthesized netlist and the RTL; no net with two drivers | `signoff` equiv, rtl and structure, run 16 |
+| throughput | 2 input pixels per cycle on 2,048-pixel lines | 2.000 | bench run `workload`, run 16 |
+| raw-to-ratio latency, worst pair | 18 cycles at most | 17 | `make check-latency`, run 16 |
+| `clk_pix` setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | met, +11.9 ps after the ECO | `signoff` slack, run 16 |
+| hold | slack >= 0 | met at every corner, +10.0 ps at FF after the ECO | `signoff` slack, run 16 |
+| `clk_cfg` 250 MHz, scan shift 100 MHz | slack >= 0 | met at every corner in both modes | `signoff` slack, run 16 |
+| skew within `clk_pix`, SRAM clock pins included | 80 ps at most | 62.2 ps at SS, 55.6 at TT, 51.6 at FF on the final layout; 49.8 ps at SS on the repaired tree against its 60 ps budget | `make check-clock-skew` and `make check-clock-skew-tree`, run 16 |
+| port registers near the mean clock arrival | sign-off's 50 ps window | met (36.4 ps) | `signoff` clocks, run 16 |
+| clock-pin slew at TT | sign-off's 60 ps | met (52.8 ps at worst) | `signoff` clocks, run 16 |
+| data slew | sign-off's 0.32 ns | met (0.287 ns at worst, SS) | `signoff` electrical, run 16 |
+| SLVT cells | 25% at most | 12.0% of 75,226 cells | `make check-slvt-share` on the final netlist, run 16 |
+| flops behind clock gates | 90% at least | 99.9% of 12,477 synthesized flops | `make check-gated-flops`, run 16 |
+| idle power against full load | 15% at most | 12.0% (2.785 of 23.195 mW, typical corner) | `make check-idle-power`, run 16 |
+| layers | M1 to M7 only, grid at most 30% of M7 tracks | stack and grid on M1 to M7; the grid takes 4.85% of M7 tracks; no shape above M7 in the GDS | `make check-grid-share` and the views' GDS layer check, run 16 |
+| static IR drop, 3 mW per SRAM | 3% per rail | VDD 2.66%, VSS 2.04% (own check); sign-off's IR check passed | `make check-ir-table` and `signoff` ir, run 16 |
+| outline | 1.6:1 at 48% starting utilization, fixed at RTL freeze | die 285.984 x 178.740 um (1.6000:1, 51,116.8 um2); the frozen netlist fills the core to 48.04%, the netlist after the window select change to 47.61% | `make check-utilization`, run 16 |
 | standard cells, first estimate | about 50,000 | | the requirements (an estimate) |
-| standard cells, plan corrected from run 1's per-unit counts at `H_TAPS` 3 | about 85,600 (specification, Planned size) | 71,842 synthesized, 75,202 placed in the final database | run 15 |
-| routing and layout | no router violation, DRC and LVS clean | 0 router violations after the ECO; routing, DRC and LVS passed (34,975 markers of rules that stock blocks break too are not judged) | `signoff` routing, drc, lvs, run 15 |
-| mutants | 85% of 30 and 70% of 20 | passed (93.3% and 100%), the same two survivors as before (specification, Verification) | `signoff` mutants, run 15 |
-| coverage | 90% of lines and branches | passed (99.7% and 99.7%) | `signoff` coverage, run 15 |
-| scan | eight chains, full scan | 8 chains, 12,432 flops, every pattern out after exactly its chain length | `make check-scan-shift`, run 15 |
+| standard cells, plan corrected from run 1's per-unit counts at `H_TAPS` 3 | about 85,600 (specification, Planned size) | 71,842 synthesized, 75,226 placed in the final database | run 16 |
+| routing and layout | no router violation, DRC and LVS clean | 0 router violations after the ECO; routing, DRC and LVS passed (markers of rules that stock blocks break too are not judged) | `signoff` routing, drc, lvs, run 16 |
+| mutants | 85% of 30 and 70% of 20 | passed (93.3% and 100%), the same two survivors as before (specification, Verification) | `signoff` mutants, run 16 |
+| coverage | 90% of lines and branches | passed (99.7% and 99.7%) | `signoff` coverage, run 16 |
+| scan | eight chains, full scan | 8 chains, 12,432 flops, every pattern out after exactly its chain length | `make check-scan-shift`, run 16 |
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README, with the figures of run 15 (`make signoff`
-from an empty build folder at commit 2f094ad). It is tagged nowhere. Its flow inputs are those of
-2f094ad, except the test target's placement setting (CI places without timing-driven
-reweighting); the commits between change only that, documents, records, the pending list and
-the power hand-off table. The block is not signed off, and the release bars cannot pass while an
-item stays open.
+Release 1.0 is the commit that carries this README, with the figures of run 16. It is tagged
+nowhere. Its flow inputs are those of a69a801; the commits after it change only documents,
+records, `runs/signoff.csv` (renewed by the record run) and the power hand-off table.
 
-| run on run 15's database | commit | verdict |
+| run | commit | verdict |
 |---|---|---|
-| `make signoff` (run 15) | 2f094ad | SIGNOFF FAIL: 27 passed; failed: electrical (no sign-off row in signoff/pending), record (`runs/signoff.csv` held run 14's figures) |
-| `signoff run signoff/rainstorm_bsc.toml --record` | 9fdda42 | SIGNOFF OPEN: 27 passed; open: electrical (the data slew row); record not applicable, since the run writes it (`runs/signoff.csv` renewed) |
-| `signoff run signoff/rainstorm_bsc.toml --release` | 9fdda42 | SIGNOFF FAIL: 27 passed; failed: electrical, since the release bars allow no open item, and record, since it ran beside the record run and read run 14's `runs/signoff.csv` before that run renewed it |
+| `make signoff` (run 16) | 2701223, with a69a801's signoff/pending | SIGNOFF PASS: 29 passed |
+| `signoff run signoff/rainstorm_bsc.toml --record` on run 16's database | a69a801 | SIGNOFF PASS: 28 passed, record not applicable since the run writes it (`runs/signoff.csv` renewed) |
+| `signoff run signoff/rainstorm_bsc.toml --release` on run 16's database | this commit | running when this commit landed |
 
-Both ran side by side on four cores each from 10:57 to about 12:12 UTC; the commits after 9fdda42
-that landed while they ran change only documents, records and the Makefile's test target, none of
-which sign-off reads. The project's own checks on run 15 all pass. Release 1.0 was first named on run 14 (commit
-3e8c627), whose record and release runs gave SIGNOFF OPEN and SIGNOFF FAIL on the clock-pin slew;
-run 15 replaces it, since it closes the clock-pin slew and the clock skew and misses only data
-slew (runs, run 15).
+The record run ran beside run 16's own sign-off step, on the other seven cores, from 16:28 to
+17:14 UTC. Release 1.0 was first named on run 14 and then on run 15, whose release runs failed on
+clock-pin slew and on data slew (runs, run 14 and run 15).
 
 ## RTL freeze
 
@@ -149,34 +131,26 @@ and the utilization check's tolerance is half a point for that reason.
 
 ## What is open
 
-- Data slew, 0.421 ns against 0.32 on 163 pins (signoff/pending). One unnamed register,
-  `_127201_`, drives 198 NAND2 and OA211 inputs near the pixel output through two buffers from
-  the placement's repair, on nets of 84 and 114 loads within 26 um. After routing the loads read
-  up to 302 ps behind 71 ps at the driver (12 fF of wire), so the wire, not the driver, makes the
-  slew. The ECO upsized both drivers to BUFx24 without effect, and its second and last round then
-  put one BUFx4 after each, which drove all the loads on the old wire; the new nets had no
-  extracted wire, so the round's plan read no pin over. A fix, written and not yet built, splits
-  such a net's loads by location into groups of 16, each behind its own buffer, and lets a third
-  ECO round judge the new wires. The register's fanout is also a cause to take at the RTL, as the
-  window select was.
-- Sign-off's record check failed in run 15 and in the release run beside the record run, since
-  `runs/signoff.csv` held run 14's figures and the placement change moved cell area, power and
-  wire length beyond its tolerance. The record run on run 15's database renewed the file (see
-  Release 1.0); no release run has read the renewed file yet.
-- Hold margin at FF: 9.6 ps after the ECO against the planned 10 (the second round planned 10.0).
+No sign-off item and no check of the project is open on run 16. The points below are weaknesses
+of the design or of its checks that no limit judges.
+
 - The SRAM clock lead is aimed against the mean and the latest register, not against each
   macro's own channel registers, and it is set at SS only.
-- The SRAM clock wire allowance (0.39 ps a um) is fitted on run 14 alone. In run 15 the SRAM
-  clock pins came 52 to 75 ps earlier from the tree to the final layout, the registers 52.5 ps on
-  average, so the pins stayed inside the registers' spread.
+- The SRAM clock wire allowance (0.39 ps a um) is fitted on run 14 alone. In runs 15 and 16
+  (one tree) the SRAM clock pins stayed inside the registers' spread on the final layout.
 - Nine clock gates whose registers' centre has no free row near it stand 2 to 17.90 um from
   that centre, on the nearest free site (before the tree is timed).
+- One unnamed register, `_127201_`, drives 198 NAND2 and OA211 inputs near the pixel output. The
+  ECO splits those nets by location once they are routed (runs, run 16); the fanout itself is
+  left in the RTL, since no limit is broken.
 - The utilization check's tolerance is half a point, because the window select change after
   freeze took the frozen outline from 48.04% to 47.61%.
 - Two mutants of the current draw survive the bench; they and one of an earlier draw are argued
   equivalent in the specification, Verification.
 - The constraints set no clock-path slew limit, so the clock-slew check of the specification is
   not written; sign-off's own clock-pin slew limit applies.
+- The SRAM has only a typical timing and power view, so every figure that rests on it (paths to
+  and from the macros, power and IR drop) is an estimate.
 
 ## Build and test
 
@@ -198,11 +172,10 @@ and the sign-off command `signoff`, which judges every build and is the project'
 
 `build/` holds every result and can be deleted at any time; each stage reruns only when the
 content of its inputs changes. `.ci/run`, which runs `make test`, passed from an empty build folder
-with an empty HOME in 23 minutes at commit 6207d84 (the flow of run 15 with the test's placement
-setting), on seven cores beside the record and release runs on run 15's database, against the
-20-minute aim; it read 19 minutes at 4073b48 beside run 14's ECO. Run 15's stages took 3 hours
-27 minutes to the views on 8 threads, 13 minutes of it in timing-driven placement, 45 in detailed
-routing and 88 in the ECO's two rounds.
+with an empty HOME in 20 minutes at commit a69a801 (the flow of run 16), on seven cores beside
+run 16's ECO, against the 20-minute aim. Run 16's stages took 3 hours 38 minutes to the views on
+8 threads, 13 minutes of it in timing-driven placement, 41 in detailed routing and 110 in the
+ECO's three rounds.
 
 ## Repository
 
