@@ -728,6 +728,13 @@ checks are derated by 10% each way instead of the 5% of the other cells. Of the 
 60 ps may be used after the tree's last legalisation on placement estimates, which leaves 20 ps
 for routing.
 
+Data slew is repaired in the ECO on the routed and extracted block against 288 ps, 10% under the
+0.32 ns limit. A driver whose own output is slow is upsized. Where the wire makes the slew (the
+worst load reads more than twice the driver's own slew), the loads are split by location into
+groups of at most 16, each behind a BUFx4 at its group's centre, and the next ECO round judges
+the new nets on their own extracted wires. In run 16 this split three select nets near the pixel
+output into 21 groups and left no pin over the limit.
+
 Setup is repaired after the clock tree with a margin of 30 ps, because run 12 lost 35.6 ps from
 placement estimates to the global routes (-45.7 to -81.3 ps). The repair on the global routes
 aims at 0, because the same run's routed block read 3.5 ps better than its global routes (-37.5
