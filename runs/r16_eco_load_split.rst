@@ -126,6 +126,21 @@ run 15's, whose netlist is byte for byte the same. The picture was then drawn by
 ``scripts/layout_picture.py`` directly, and it equals run 15's, since the picture shows the
 macros, straps and pins, which the ECO does not change.
 
+Record and release runs
+-----------------------
+
+Two sign-off runs on run 16's database followed. The record run (commit a69a801) ran beside run
+16's own sign-off step on the other seven cores, from 16:28 to 17:14 UTC, and renewed
+``runs/signoff.csv``. The release run (commit 4c904f9, with that file and an empty pending list)
+then ran alone on the machine from 17:18 to 17:56.
+
+.. code-block:: text
+
+   --record:  SIGNOFF PASS rainstorm_bsc: 28 passed; not applicable: frozen, antenna, rebuilt,
+              levels, faults, record
+   --release: SIGNOFF PASS rainstorm_bsc: 29 passed; not applicable: frozen, antenna, rebuilt,
+              levels, faults
+
 Before and after
 ----------------
 

@@ -71,10 +71,12 @@ records, `runs/signoff.csv` (renewed by the record run) and the power hand-off t
 |---|---|---|
 | `make signoff` (run 16) | 2701223, with a69a801's signoff/pending | SIGNOFF PASS: 29 passed |
 | `signoff run signoff/rainstorm_bsc.toml --record` on run 16's database | a69a801 | SIGNOFF PASS: 28 passed, record not applicable since the run writes it (`runs/signoff.csv` renewed) |
-| `signoff run signoff/rainstorm_bsc.toml --release` on run 16's database | this commit | running when this commit landed |
+| `signoff run signoff/rainstorm_bsc.toml --release` on run 16's database | 4c904f9 | SIGNOFF PASS: 29 passed; the release bars passed |
 
 The record run ran beside run 16's own sign-off step, on the other seven cores, from 16:28 to
-17:14 UTC. Release 1.0 was first named on run 14 and then on run 15, whose release runs failed on
+17:14 UTC. The release run ran alone on the machine from 17:18 to 17:56 UTC, with the renewed
+`runs/signoff.csv` and an empty pending list; the commits after 4c904f9 change only documents and
+records, which sign-off does not read. Release 1.0 was first named on run 14 and then on run 15, whose release runs failed on
 clock-pin slew and on data slew (runs, run 14 and run 15).
 
 ## RTL freeze
