@@ -132,7 +132,7 @@ Record and release runs
 Two sign-off runs on run 16's database followed. The record run (commit a69a801) ran beside run
 16's own sign-off step on the other seven cores, from 16:28 to 17:14 UTC, and renewed
 ``runs/signoff.csv``. The release run (commit 4c904f9, with that file and an empty pending list)
-then ran alone on the machine from 17:18 to 17:56.
+then ran alone on the machine from 17:17 to 17:55.
 
 .. code-block:: text
 

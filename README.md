@@ -65,7 +65,8 @@ wires. The same third round brought the hold margin at FF back to the planned 10
 
 Release 1.0 is the commit that carries this README, with the figures of run 16. It is tagged
 nowhere. Its flow inputs are those of a69a801; the commits after it change only documents,
-records, `runs/signoff.csv` (renewed by the record run) and the power hand-off table.
+records, `runs/signoff.csv` (renewed by the record run), the comments of signoff/pending and
+the power hand-off table.
 
 | run | commit | verdict |
 |---|---|---|
@@ -74,7 +75,7 @@ records, `runs/signoff.csv` (renewed by the record run) and the power hand-off t
 | `signoff run signoff/rainstorm_bsc.toml --release` on run 16's database | 4c904f9 | SIGNOFF PASS: 29 passed; the release bars passed |
 
 The record run ran beside run 16's own sign-off step, on the other seven cores, from 16:28 to
-17:14 UTC. The release run ran alone on the machine from 17:18 to 17:56 UTC, with the renewed
+17:14 UTC. The release run ran alone on the machine from 17:17 to 17:55 UTC, with the renewed
 `runs/signoff.csv` and an empty pending list; the commits after 4c904f9 change only documents and
 records, which sign-off does not read. Release 1.0 was first named on run 14 and then on run 15, whose release runs failed on
 clock-pin slew and on data slew (runs, run 14 and run 15).
