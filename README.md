@@ -137,8 +137,8 @@ and the utilization check's tolerance is half a point for that reason.
 No sign-off item and no check of the project is open on run 16. Two points of how run 16 was run
 are open. It started at 2701223 and its sign-off step read the pending list of a69a801, and it
 was not alone on the machine. No `make signoff` has yet run from an empty build folder at the
-release commit alone on the machine, which would settle both; at eight threads every stage before
-the ECO has so far given the same databases in every run. The points below are weaknesses of the
+release commit alone on the machine, which would settle both; at eight threads run 16's stages
+before the ECO gave run 15's databases byte for byte. The points below are weaknesses of the
 design or of its checks that no limit judges.
 
 - The SRAM clock lead is aimed against the mean and the latest register, not against each
