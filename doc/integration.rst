@@ -8,9 +8,12 @@ the west and east edges, its register port, clocks and resets on the north edge,
 ports on the south edge. The behaviour at the ports is given in the Port and register interface,
 and the design in the Rainstorm-BSC specification.
 
-The block is signed off by run 16 of the run table, and the views that you receive are that
-run's. Every figure below names the run that produced it. Where a figure names run 15, run 16
-repeats it, since every stage before the ECO gave the same databases in both runs.
+The block is signed off by run 17 of the run table, and the views that you receive are that
+run's. Run 17 repeats run 16 at the release commit, alone on the machine: its ECO lines, sign-off
+figures and project checks equal run 16's. Every figure below names the run that produced it. A
+figure that names run 16 was read on run 16 and not read again on run 17. Where a figure names
+run 15, run 16 repeats it, since every stage before the ECO gave the same databases in both
+runs.
 
 Views
 =====
@@ -113,17 +116,17 @@ The outline is fixed at RTL freeze as a 1.6:1 rectangle, long side west to east,
      - Source
    * - Die (the LEF boundary)
      - 285.984 x 178.740 µm (1.6000:1, 51,116.8 µm²)
-     - run 16, LEF abstract and final DEF
+     - run 17, LEF abstract and final DEF
    * - Core, inside the die by 2.16 µm on every side
      - 281.664 x 174.420 µm (49,127.8 µm²)
-     - run 16, rows of the final DEF
+     - run 17, rows of the final DEF
    * - Layers
      - M1 to M7, with no shape above M7
-     - run 16, GDS layer check of ``make views`` and ``signoff`` routing
+     - run 17, GDS layer check of ``make views`` and ``signoff`` routing
 
 The pins stand in four groups, with x from the west edge and y from the south edge of the die. The
 floorplan confines each group to a region of its edge on the fixed outline, and the pin placer
-picks the positions inside it by wire length, so in run 16 each group takes only part of its
+picks the positions inside it by wire length, so in run 17 each group takes only part of its
 region. Take the position of each pin from the LEF.
 
 .. list-table::
@@ -135,7 +138,7 @@ region. Take the position of each pin from the LEF.
      - Pins
      - Layer
      - Region of the floorplan
-     - Pin centres in run 16
+     - Pin centres in run 17
    * - West
      - ``pix_in_*``
      - 31
@@ -179,19 +182,19 @@ adds to it, so the two levels share the rail's limit.
      - Source
    * - Feed points
      - 45 for VDD, 50 for VSS
-     - run 16, Power grid hand-off table
+     - run 17, Power grid hand-off table
    * - Share of M7 tracks taken by the grid
      - 4.85% (at most 30%)
-     - run 16, ``make check-grid-share``
+     - run 17, ``make check-grid-share``
    * - Static IR drop, 3 mW added per SRAM
      - VDD 2.66%, VSS 2.04% of 0.7 V (at most 3%)
-     - run 16, ``make check-ir-table``
+     - run 17, ``make check-ir-table``
    * - Power at full load, typical corner
      - 24.2 mW in standard cells and 25.4 mW of SRAM Liberty power
-     - run 16, Power grid hand-off table
+     - run 17, Power grid hand-off table
    * - Standard-cell power with the stream idle
      - 2.785 mW, 12.0% of 23.195 mW at full load on the final layout
-     - run 16, ``make check-idle-power``
+     - run 17, ``make check-idle-power``
 
 Clocks
 ======
@@ -214,17 +217,17 @@ block's clock pins against your own registers with the figures below.
    * - SS
      - 290.8 ps
      - 62.2 ps (266.3 to 328.5 ps)
-     - run 16, ``make check-clock-skew`` and ``signoff`` clocks
+     - run 17, ``make check-clock-skew`` and ``signoff`` clocks
    * - TT
      - 215.1 ps
      - 55.6 ps (195.3 to 250.9 ps)
-     - run 16, ``make check-clock-skew`` and ``signoff`` clocks
+     - run 17, ``make check-clock-skew`` and ``signoff`` clocks
    * - FF
      - 173.2 ps
      - 51.6 ps (155.8 to 207.4 ps)
-     - run 16, ``make check-clock-skew`` and ``signoff`` clocks
+     - run 17, ``make check-clock-skew`` and ``signoff`` clocks
 
-The spread is taken over every ``clk_pix`` register and SRAM clock pin of run 16's final layout
+The spread is taken over every ``clk_pix`` register and SRAM clock pin of run 17's final layout
 with its extracted parasitics, one corner to a session, each arrival midway between the early and
 the late path. The mean is the mean arrival at the registers. The SRAM clock pins lie inside the
 registers' spread at every corner (270.4 to 285.9 ps at SS, 200.7 to 216.1 at TT, 162.5 to
@@ -245,12 +248,12 @@ find new hold misses at the block's registers.
      - the specification, Timing margins
    * - Worst hold slack after the ECO
      - +10.0 ps at FF, +14.8 ps at TT, +16.9 ps at SS
-     - run 16, ``signoff`` slack
+     - run 17, ``signoff`` slack
    * - Hold margin kept in the delivered block
      - 10.0 ps at FF, the planned margin
-     - run 16
+     - run 17
 
-In run 16 the third ECO round repaired hold on the routed result of the second and its routing
+In runs 16 and 17 the third ECO round repaired hold on the routed result of the second and its routing
 kept the planned 10 ps at FF. In run 15, with two rounds, 9.6 ps were left. The table below gives the earlier
 runs. Runs 11 and 12 lost the margin when their ECO routed every net again. Run 13's ECO routes
 only the nets that it changes, and lost it when the changed cells were legalised next to the
@@ -387,17 +390,17 @@ the chains are ordered on the clock tree.
    * - 0, 1, 3, 5
      - ``clk_pix``
      - ``scan_in[i]``, ``scan_out[i]``
-     - 1,765 flops each (run 16)
+     - 1,765 flops each (run 17)
    * - 2, 4, 6
      - ``clk_pix``
      - ``scan_in[i]``, ``scan_out[i]``
-     - 1,766 flops each (run 16)
+     - 1,766 flops each (run 17)
    * - 7
      - ``clk_cfg``
      - ``scan_in[7]``, ``scan_out[7]``
-     - 74 flops (run 16)
+     - 74 flops (run 17)
    * - all
      -
      -
-     - 12,432 flops, each pattern out after exactly its chain length (run 16, ``make
+     - 12,432 flops, each pattern out after exactly its chain length (run 17, ``make
        check-scan-shift`` on the final netlist)

@@ -195,3 +195,14 @@ standard cells without fill, taps and decap.
      - 75,226
      - 11,355
      - Run 16: slow data nets split by location in the ECO, and a third ECO round
+   * - 17
+     - ebbcfab
+     - make signoff from an empty folder, on eight cores, alone on the machine
+     - +11.9 after the ECO (-10.8 at global route, +11.9 planned and routed in all three ECO rounds)
+     - 0.0
+     - +10.0 ps at FF after the ECO
+     - 0
+     - 0 router violations after the ECO; DRC and LVS passed; SIGNOFF PASS
+     - 75,226
+     - 11,355
+     - Run 17: the confirming run, alone on the machine, at the release commit's flow

@@ -8,10 +8,10 @@ back in at every output site. Six cameras share the block one frame at a time, e
 context selected by the tag on the frame's first beat. The block is one flat level on ASAP7 with
 the stack cut to M1 to M7, clocked at 1.0 GHz, with nine 256x128 SRAMs.
 
-![Floorplan of run 16's final layout](doc/routed.png)
+![Floorplan of run 17's final layout](doc/routed.png)
 
 The picture (`scripts/layout_picture.py`, which `make picture` runs on the final DEF) shows run
-16's final layout as a floorplan. The nine SRAMs stand in one row along the south edge in
+17's final layout as a floorplan (drawn from run 17's DEF, it is byte for byte run 16's picture). The nine SRAMs stand in one row along the south edge in
 data-flow order (raw 0 to 3, luma 0 to 2, ratio 0 and 1, west to east), with the standard cells in
 the band above and in the channels between them. The M7 supply straps run north to south (VDD red,
 VSS blue). The pixel input enters on the west side, the pixel output leaves on the east, and the
@@ -20,65 +20,69 @@ signal routing of M2 to M6 is left out.
 
 ## Status
 
-The design is **signed off** by run 16: `make signoff` from an empty build folder, started at
-commit 2701223 on eight cores, gave SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt,
-levels and faults not applicable), and every project check passed. While it ran, commit a69a801
-dropped the data slew row from signoff/pending ahead of the sign-off step, which alone reads that
-file, so every file that the run read is a69a801's. The run was not alone on the machine: an ECO
-trial, CI and the record run used the other seven cores beside it (runs, run 16). It took 3
-hours 38 minutes to the views (12:49 to 16:27 UTC) and 4 hours 23 minutes to its last check.
-Figures below come from run 16.
+The design is **signed off** by run 17: `make signoff` from an empty build folder, started at
+commit ebbcfab on eight cores, alone on the machine, gave SIGNOFF PASS (29 checks passed; frozen,
+antenna, rebuilt, levels and faults not applicable), and every project check passed. The checkout
+of the run did not change while it ran, so every file that it read is ebbcfab's. It took
+3 hours 40 minutes to the views (19:25 to 23:06 UTC) and 4 hours 38 minutes to its last check. Figures below come from
+run 17.
 
-Run 16 closed the last miss of run 15, the data slew (0.421 ns on 163 pins in run 15, 0.287 ns at
-worst now against 0.32). The ECO now splits a routed net whose wire makes the slew into groups of
-at most 16 loads by location, each behind its own buffer, and a third ECO round judges the new
-wires. The same third round brought the hold margin at FF back to the planned 10 ps (9.6 in run
-15). Every stage before the ECO wrote databases byte for byte equal to run 15's.
+Run 17 repeats run 16 (runs, run 17). Run 16 gave the same verdict and the same figures, but it
+started at 2701223, its sign-off step read a later commit's pending list, and it shared the
+machine. Run 17 gave every figure of the table below as run 16 did, and its ECO printed the same
+lines in each of its three rounds.
+
+Run 16 had closed the last miss of run 15, the data slew (0.421 ns on 163 pins in run 15, 0.287
+ns at worst in runs 16 and 17 against 0.32). The ECO splits a routed net whose wire makes the
+slew into groups of at most 16 loads by location, each behind its own buffer, and a third ECO
+round judges the new wires. The same third round brought the hold margin at FF back to the
+planned 10 ps (9.6 in run 15).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| bit-exact against the model | every output pixel | the bench's 16 items pass on RTL; all 24 gate-level runs pass on the final netlist | `signoff` bench and gatesim, run 16 |
-| equivalence of the final netlist | every register | passed against the synthesized netlist and the RTL; no net with two drivers | `signoff` equiv, rtl and structure, run 16 |
-| throughput | 2 input pixels per cycle on 2,048-pixel lines | 2.000 | bench run `workload`, run 16 |
-| raw-to-ratio latency, worst pair | 18 cycles at most | 17 | `make check-latency`, run 16 |
-| `clk_pix` setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | met, +11.9 ps after the ECO | `signoff` slack, run 16 |
-| hold | slack >= 0 | met at every corner, +10.0 ps at FF after the ECO | `signoff` slack, run 16 |
-| `clk_cfg` 250 MHz, scan shift 100 MHz | slack >= 0 | met at every corner in both modes | `signoff` slack, run 16 |
-| skew within `clk_pix`, SRAM clock pins included | 80 ps at most | 62.2 ps at SS, 55.6 at TT, 51.6 at FF on the final layout; 49.8 ps at SS on the repaired tree against its 60 ps budget | `make check-clock-skew` and `make check-clock-skew-tree`, run 16 |
-| port registers near the mean clock arrival | sign-off's 50 ps window | met (36.4 ps) | `signoff` clocks, run 16 |
-| clock-pin slew at TT | sign-off's 60 ps | met (52.8 ps at worst) | `signoff` clocks, run 16 |
-| data slew | sign-off's 0.32 ns | met (0.287 ns at worst, SS) | `signoff` electrical, run 16 |
-| SLVT cells | 25% at most | 12.0% of 75,226 cells | `make check-slvt-share` on the final netlist, run 16 |
-| flops behind clock gates | 90% at least | 99.9% of 12,477 synthesized flops | `make check-gated-flops`, run 16 |
-| idle power against full load | 15% at most | 12.0% (2.785 of 23.195 mW, typical corner) | `make check-idle-power`, run 16 |
-| layers | M1 to M7 only, grid at most 30% of M7 tracks | stack and grid on M1 to M7; the grid takes 4.85% of M7 tracks; no shape above M7 in the GDS | `make check-grid-share` and the views' GDS layer check, run 16 |
-| static IR drop, 3 mW per SRAM | 3% per rail | VDD 2.66%, VSS 2.04% (own check); sign-off's IR check passed | `make check-ir-table` and `signoff` ir, run 16 |
-| outline | 1.6:1 at 48% starting utilization, fixed at RTL freeze | die 285.984 x 178.740 um (1.6000:1, 51,116.8 um2); the frozen netlist fills the core to 48.04%, the netlist after the window select change to 47.61% | `make check-utilization`, run 16 |
+| bit-exact against the model | every output pixel | the bench's 16 items pass on RTL; all 24 gate-level runs pass on the final netlist | `signoff` bench and gatesim, run 17 |
+| equivalence of the final netlist | every register | passed against the synthesized netlist and the RTL; no net with two drivers | `signoff` equiv, rtl and structure, run 17 |
+| throughput | 2 input pixels per cycle on 2,048-pixel lines | 2.000 | bench run `workload`, run 17 |
+| raw-to-ratio latency, worst pair | 18 cycles at most | 17 | `make check-latency`, run 17 |
+| `clk_pix` setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | met, +11.9 ps after the ECO | `signoff` slack, run 17 |
+| hold | slack >= 0 | met at every corner, +10.0 ps at FF after the ECO | `signoff` slack, run 17 |
+| `clk_cfg` 250 MHz, scan shift 100 MHz | slack >= 0 | met at every corner in both modes | `signoff` slack, run 17 |
+| skew within `clk_pix`, SRAM clock pins included | 80 ps at most | 62.2 ps at SS, 55.6 at TT, 51.6 at FF on the final layout; 49.8 ps at SS on the repaired tree against its 60 ps budget | `make check-clock-skew` and `make check-clock-skew-tree`, run 17 |
+| port registers near the mean clock arrival | sign-off's 50 ps window | met (36.4 ps) | `signoff` clocks, run 17 |
+| clock-pin slew at TT | sign-off's 60 ps | met (52.8 ps at worst) | `signoff` clocks, run 17 |
+| data slew | sign-off's 0.32 ns | met (0.287 ns at worst, SS) | `signoff` electrical, run 17 |
+| SLVT cells | 25% at most | 12.0% of 75,226 cells | `make check-slvt-share` on the final netlist, run 17 |
+| flops behind clock gates | 90% at least | 99.9% of 12,477 synthesized flops | `make check-gated-flops`, run 17 |
+| idle power against full load | 15% at most | 12.0% (2.785 of 23.195 mW, typical corner) | `make check-idle-power`, run 17 |
+| layers | M1 to M7 only, grid at most 30% of M7 tracks | stack and grid on M1 to M7; the grid takes 4.85% of M7 tracks; no shape above M7 in the GDS | `make check-grid-share` and the views' GDS layer check, run 17 |
+| static IR drop, 3 mW per SRAM | 3% per rail | VDD 2.66%, VSS 2.04% (own check); sign-off's IR check passed | `make check-ir-table` and `signoff` ir, run 17 |
+| outline | 1.6:1 at 48% starting utilization, fixed at RTL freeze | die 285.984 x 178.740 um (1.6000:1, 51,116.8 um2); the frozen netlist fills the core to 48.04%, the netlist after the window select change to 47.61% | `make check-utilization`, run 17 |
 | standard cells, first estimate | about 50,000 | | the requirements (an estimate) |
-| standard cells, plan corrected from run 1's per-unit counts at `H_TAPS` 3 | about 85,600 (specification, Planned size) | 71,842 synthesized, 75,226 placed in the final database | run 16 |
-| routing and layout | no router violation, DRC and LVS clean | 0 router violations after the ECO; routing, DRC and LVS passed (markers of rules that stock blocks break too are not judged) | `signoff` routing, drc, lvs, run 16 |
-| mutants | 85% of 30 and 70% of 20 | passed (93.3% and 100%), the same two survivors as before (specification, Verification) | `signoff` mutants, run 16 |
-| coverage | 90% of lines and branches | passed (99.7% and 99.7%) | `signoff` coverage, run 16 |
-| scan | eight chains, full scan | 8 chains, 12,432 flops, every pattern out after exactly its chain length | `make check-scan-shift`, run 16 |
+| standard cells, plan corrected from run 1's per-unit counts at `H_TAPS` 3 | about 85,600 (specification, Planned size) | 71,842 synthesized, 75,226 placed in the final database | run 17 |
+| routing and layout | no router violation, DRC and LVS clean | 0 router violations after the ECO; routing, DRC and LVS passed (markers of rules that stock blocks break too are not judged) | `signoff` routing, drc, lvs, run 17 |
+| mutants | 85% of 30 and 70% of 20 | passed (93.3% and 100%), the same two survivors as before (specification, Verification) | `signoff` mutants, run 17 |
+| coverage | 90% of lines and branches | passed (99.7% and 99.7%) | `signoff` coverage, run 17 |
+| scan | eight chains, full scan | 8 chains, 12,432 flops, every pattern out after exactly its chain length | `make check-scan-shift`, run 17 |
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README, with the figures of run 16. It is tagged
-nowhere. Its flow inputs are those of a69a801; the commits after it change only documents,
-records, `runs/signoff.csv` (renewed by the record run), the comments of signoff/pending and
-the power hand-off table.
+Release 1.0 is the commit that carries this README, with the figures of run 17. It is tagged
+nowhere. Its flow inputs are those of ebbcfab, where run 17 started: the commits after ebbcfab
+change only this README, the run records in `runs/` and the documents in `doc/`, none of which
+the flow or sign-off reads. `runs/signoff.csv` and signoff/pending are ebbcfab's.
 
 | run | commit | verdict |
 |---|---|---|
-| `make signoff` (run 16) | 2701223, with a69a801's signoff/pending | SIGNOFF PASS: 29 passed |
-| `signoff run signoff/rainstorm_bsc.toml --record` on run 16's database | a69a801 | SIGNOFF PASS: 28 passed, record not applicable since the run writes it (`runs/signoff.csv` renewed) |
-| `signoff run signoff/rainstorm_bsc.toml --release` on run 16's database | 4c904f9 | SIGNOFF PASS: 29 passed; the release bars passed |
+| `make signoff` (run 17), alone on the machine | ebbcfab | SIGNOFF PASS: 29 passed |
+| `signoff run signoff/rainstorm_bsc.toml --release` on run 17's database, alone on the machine | ebbcfab | SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults |
 
-The record run ran beside run 16's own sign-off step, on the other seven cores, from 16:28 to
-17:14 UTC. The release run ran alone on the machine from 17:17 to 17:55 UTC, with the renewed
-`runs/signoff.csv` and an empty pending list; the commits after 4c904f9 change only documents and
-records, which sign-off does not read. Release 1.0 was first named on run 14 and then on run 15, whose release runs failed on
-clock-pin slew and on data slew (runs, run 14 and run 15).
+The release run ran from 00:04 to 00:39 UTC on 28 December, in run 17's checkout, with an empty
+pending list and `runs/signoff.csv` as ebbcfab holds it. While it ran, the checkout's
+doc/power_handoff.rst held the table that run 17's `make check-ir-table` had just written, which
+differs from the committed one only in the run named in its header; sign-off does not read it. Release 1.0 was first named on
+run 14 and then on run 15, whose release runs failed on clock-pin slew and on data slew (runs,
+run 14 and run 15), and then on run 16, which passed but was not alone on the machine and read a
+later commit's pending list (runs, run 16).
 
 ## RTL freeze
 
@@ -134,12 +138,8 @@ and the utilization check's tolerance is half a point for that reason.
 
 ## What is open
 
-No sign-off item and no check of the project is open on run 16. Two points of how run 16 was run
-are open. It started at 2701223 and its sign-off step read the pending list of a69a801, and it
-was not alone on the machine. No `make signoff` has yet run from an empty build folder at the
-release commit alone on the machine, which would settle both; at eight threads run 16's stages
-before the ECO gave run 15's databases byte for byte. The points below are weaknesses of the
-design or of its checks that no limit judges.
+No sign-off item and no check of the project is open on run 17. The points below are weaknesses
+of the design or of its checks that no limit judges.
 
 - The SRAM clock lead is aimed against the mean and the latest register, not against each
   macro's own channel registers, and it is set at SS only.
@@ -179,10 +179,11 @@ and the sign-off command `signoff`, which judges every build and is the project'
 
 `build/` holds every result and can be deleted at any time; each stage reruns only when the
 content of its inputs changes. `.ci/run`, which runs `make test`, passed from an empty build folder
-with an empty HOME in 20 minutes at commit a69a801 (the flow of run 16), on seven cores beside
-run 16's ECO, against the 20-minute aim. Run 16's stages took 3 hours 38 minutes to the views on
-8 threads, 13 minutes of it in timing-driven placement, 41 in detailed routing and 110 in the
-ECO's three rounds.
+with an empty HOME in 20 minutes at commit a69a801, on seven cores beside run 16's ECO, against the
+20-minute aim; since then only `runs/signoff.csv` and the comments of signoff/pending have
+changed among the files that the test reads, and CI runs again at the release commit. Run 17's stages took 3 hours
+40 minutes to the views on 8 threads, alone on the machine, 11 minutes of it in timing-driven
+placement, 41 in detailed routing and 114 in the ECO's three rounds.
 
 ## Repository
 
