@@ -177,13 +177,13 @@ and the sign-off command `signoff`, which judges every build and is the project'
 | `make checks-layout` | the checks on the layout: scan shift, idle power, clock skew on the repaired tree and on the final layout, and IR drop with the hand-off table (about 40 minutes) |
 | `python3 model/make_cases.py` | rewrites the bench cases in `tests/cases` from the reference model |
 
-`build/` holds every result and can be deleted at any time; each stage reruns only when the
-content of its inputs changes. `.ci/run`, which runs `make test`, passed from an empty build folder
-with an empty HOME in 20 minutes at commit a69a801, on seven cores beside run 16's ECO, against the
-20-minute aim; since then only `runs/signoff.csv` and the comments of signoff/pending have
-changed among the files that the test reads, and CI runs again at the release commit. Run 17's stages took 3 hours
-40 minutes to the views on 8 threads, alone on the machine, 11 minutes of it in timing-driven
-placement, 41 in detailed routing and 114 in the ECO's three rounds.
+`build/` holds every result and can be deleted at any time; each stage reruns only when the content
+of its inputs changes. `.ci/run`, which runs `make test`, passed from an empty build folder with an
+empty HOME in 21 minutes at commit 17d27be, alone on the machine after run 17, against the 20-minute
+aim: every target of `make test` ran to its end and make reported no error (the command that started
+it kept its output but not its exit status). The commit after 17d27be changes only this README. Run
+17's stages took 3 hours 40 minutes to the views on 8 threads, alone on the machine, 11 minutes of
+it in timing-driven placement, 41 in detailed routing and 114 in the ECO's three rounds.
 
 ## Repository
 
