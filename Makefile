@@ -168,8 +168,9 @@ check-floorplan-fails: $(SCAN_STITCH_DB) $(CHAIN_LIST)
 ci-flow: check-floorplan check-floorplan-fails
 
 # Continuous integration
-# The model's own tests, the sign-off command's function checks, the flow through global placement
-# with the floorplan check, the early sign-off on the placed database, and the project's own checks.
+# The model's own tests, the sign-off command's function checks of release 1.0 and of the release
+# 1.1 ECO's patched copy, the flow through global placement with the floorplan check, the early
+# sign-off on the placed database, and the project's own checks.
 # The test places without timing-driven reweighting: with it, global placement takes about 13
 # minutes against about 1.5 (run 15), and none of the checks that the test runs on the placed
 # database (floorplan, scan stitching, the early sign-off) reads timing. The full build places
@@ -178,7 +179,7 @@ SIGNOFF      := signoff run signoff/rainstorm_bsc.toml -j $(THREADS)
 SIGNOFF_CI   := $(BUILD)/signoff
 
 .PHONY: test test-model test-function test-early
-test: test-model test-function ci-flow test-early checks checks-fails
+test: test-model test-function test-eco1-function ci-flow test-early checks checks-fails
 test: export GPL_TIMING_DRIVEN := 0
 
 test-model:
@@ -277,23 +278,29 @@ $(ECO_DB): $(ECO_DIR)/eco.stamp
 eco: $(ECO_DB)
 
 # Final database, DEF, netlists and abstract
-$(FINAL_DIR)/final.stamp: $(ECO_DB) FORCE
-	$(call stamp,$(ECO_DB) flow/finish.tcl)
+# The release 1.1 ECO builds its own final database and views with these rules, from its routed
+# database (FINISH_INPUT_DB) into folders of its own.
+FINISH_INPUT_DB ?= $(ECO_DB)
+
+$(FINAL_DIR)/final.stamp: $(FINISH_INPUT_DB) FORCE
+	$(call stamp,$(FINISH_INPUT_DB) flow/finish.tcl)
 
 $(FINAL_DB) $(FINAL_DEF) $(VIEWS_DIR)/rainstorm_bsc.v $(VIEWS_DIR)/rainstorm_bsc_physical.v $(VIEWS_DIR)/rainstorm_bsc.lef &: \
   $(FINAL_DIR)/final.stamp
 	@mkdir -p $(VIEWS_DIR)
-	$(call run,finish,INPUT_DB=$(ECO_DB) FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/finish.tcl)
+	$(call run,finish,INPUT_DB=$(FINISH_INPUT_DB) FINAL_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/finish.tcl)
 
 final: $(FINAL_DB)
 
 # GDS
 # KLayout streams the DEF with the reduced technology LEF and the platform's layer map, keeps the
 # cells as instances and merges the kit's cell layouts. The platform ships no layout for the SRAM,
-# so it stays an empty cell that the decks treat as a black box.
-CELL_LEFS   := $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
-CELL_GDS    := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
-KLAYOUT_LYT := $(FINAL_DIR)/rainstorm_bsc.lyt
+# so it stays an empty cell that the decks treat as a black box. The stream is written again
+# without time stamps, so that a rebuilt GDS can be compared with a released one by checksum.
+CELL_LEFS      := $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+CELL_GDS       := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+KLAYOUT_LYT    := $(FINAL_DIR)/rainstorm_bsc.lyt
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 
 $(FINAL_GDS): $(FINAL_DEF) $(CELL_GDS) $(STACK_FILES)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -302,10 +309,10 @@ $(FINAL_GDS): $(FINAL_DEF) $(CELL_GDS) $(STACK_FILES)
 	$(call run,gds,GDS_ALLOW_EMPTY='^fakeram_256x128$$' klayout -zz -rd design_name=rainstorm_bsc \
 	  -rd in_def=$(FINAL_DEF) -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd layer_map="" \
 	  -rd tech_file=$(KLAYOUT_LYT) -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py)
+	$(KLAYOUT_PYTHON) scripts/untimed_gds.py $@
 
 # No shape above M7 in the GDS
 # The check reads every cell under the top, and takes the layer numbers from the kit's DRC deck.
-KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 DRC_DECK       := $(PLATFORM_DIR)/drc/asap7.lydrc
 GDS_LAYERS_OK  := $(FINAL_DIR)/gds_layers.ok
 
@@ -391,13 +398,15 @@ views: $(FINAL_GDS) $(GDS_LAYERS_OK) $(VIEW_SPEF) $(VIEW_LIBS) $(VIEW_SDC) $(VIE
 # The build folder is emptied first, so every level is rebuilt from the checkout. Both the
 # sign-off command and the project's own checks run, side by side on the finished views, and
 # either one failing fails the target. Each keeps its output in a log of its own. A view that fails
-# its read-back still lets both run on the layout, and fails the target at the end.
+# its read-back still lets both run on the layout, and fails the target at the end. The release
+# 1.1 ECO is applied to the finished database and signed off in the same way alongside
+# (eco/eco1.mk), and the target passes only if both releases pass.
 .PHONY: signoff signoff-command signoff-checks
 signoff:
 	rm -rf "$$(readlink -m $(BUILD))"
 	status=0; \
 	$(MAKE) --no-print-directory -k views || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-command signoff-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-command signoff-checks eco1-signoff || status=1; \
 	exit $$status
 
 signoff-command:
@@ -412,3 +421,6 @@ signoff-checks:
 	$(MAKE) --no-print-directory -k checks-layout > $(BUILD)/logs/checks_layout.log 2>&1 || status=1; \
 	grep -h '^CHECK ' $(BUILD)/logs/checks.log $(BUILD)/logs/checks_layout.log; \
 	exit $$status
+
+# Release 1.1 ECO
+include eco/eco1.mk

@@ -369,3 +369,46 @@ with each. Where a fix is judged by run 13 or run 14, the run's record gives the
        halves any group wider than 40 µm whatever its count. The overshoot is up to three quarters
        of one padding buffer.
      - specification, Clock gating
+
+Release 1.1 review
+==================
+
+Release 1.1 makes ``cfg_rdata`` 0 in every ``clk_cfg`` cycle in which ``cfg_ack`` is low, as an ECO
+on the final database of release 1.0. The plan for this change was given to one reviewer together
+with the requirements, and was read against the released RTL, synthesized netlist and flow scripts.
+Both findings were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Each register of the block has only an inverted output (QN), and on the ``clk_cfg`` side
+       that output also feeds scan chain 7. Each output port is driven by an inverter and a port
+       buffer. An AND2 taking the register outputs and the acknowledge register then gives the OR
+       of data and acknowledge at the port, which puts all ones on the SoC's ORed read bus in the
+       acknowledge cycle, or in every idle cycle if the other acknowledge polarity is taken.
+       Moving loads off a QN net also breaks chain 7.
+     - high
+     - The ECO script traces back from each ``cfg_rdata`` port and places the AND2 on the
+       true-polarity net between the bit's inverter and its port buffer. Its second input is the
+       true-polarity acknowledge net, which drives the ``cfg_ack`` port buffer. No register output
+       or chain net is changed.
+     - the bench's check of ``cfg_rdata`` in every ``clk_cfg`` cycle, on the RTL and on the ECO
+       netlist (sign-off gate-level simulation), sign-off equivalence against the resynthesized
+       copy, and ``make check-scan-shift`` on the ECO database
+   * - E2
+     - The routing step of the release 1.0 ECO rips up a listed scan enable net in every session,
+       and also reworks neighbouring nets that keep their wires (0.37 reworked nets for each routed
+       net in run 12). The 66 to 74 nets that this change touches would then come to about 90 to
+       101 rerouted nets, against a fixed goal of 100.
+     - low
+     - This ECO routes with an empty rip-up list. Its bound on rerouted nets is set from a trial of
+       the script on the release 1.0 database.
+     - the frozen figures (``cells_added``, ``nets_rerouted``) and the goals of the ECO's sign-off
+       configuration, in the run record of release 1.1

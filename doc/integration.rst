@@ -370,6 +370,25 @@ disabled and both coefficient tables hold bilinear coefficients, so you write an
 camera's context before its first frame. The map and the programming rules are given in the Port
 and register interface, Registers, and the handshake under Register port in the same document.
 
+Changes in release 1.1
+======================
+
+Release 1.1 changes one thing at the ports. ``cfg_rdata`` is 0 in every ``clk_cfg`` cycle in which
+``cfg_ack`` is low, during and right after either reset included. In the ``cfg_ack`` cycle it
+carries what release 1.0 carries (the read data, or 0 after a write). Release 1.0 holds the last
+captured value after ``cfg_ack`` falls. From release 1.1 you can OR the read data of all your
+register targets, this block included. No other port changes. The cases in each reset are given
+in the Port and register interface, Read data outside the acknowledge cycle.
+
+The change is made as an ECO on the final database of release 1.0. Each ``cfg_rdata`` bit passes
+through an AND2 gate between its inverter and its port buffer, with the acknowledge net as the
+second input, so the output path of ``cfg_rdata`` now also starts at the acknowledge register. The
+slack of the new output path is given in the run record of release 1.1.
+
+In scan shift (``scan_en`` high) the acknowledge register shifts with chain 7, and ``cfg_rdata``
+follows the shifted acknowledge bit. The read data can therefore toggle on your fabric while the
+chains shift. This is harmless, because the register port is not used in test mode.
+
 Test
 ====
 

@@ -103,7 +103,7 @@ Ports
      - out
      - 32
      - ``clk_cfg``
-     - read data, valid while ``cfg_ack`` is high
+     - read data while ``cfg_ack`` is high, 0 while it is low (from release 1.1)
    * - ``clk_pix``, ``clk_cfg``
      - in
      - 1, 1
@@ -450,7 +450,8 @@ The register port uses a level handshake on ``clk_cfg``:
   ``cfg_addr`` and ``cfg_wdata`` in that cycle.
 - Your host keeps ``cfg_req`` high and the fields unchanged until ``cfg_ack``.
 - ``cfg_ack`` is high for exactly one cycle. ``cfg_rdata`` holds the read data in that cycle, or 0
-  after a write. At other times ``cfg_rdata`` is undefined.
+  after a write. In every other cycle ``cfg_rdata`` is 0 (see Read data outside the acknowledge
+  cycle).
 - Your host may keep ``cfg_req`` high for the next transfer. That transfer starts only after the
   answer has fallen, so it is enough to present the new fields from the cycle after ``cfg_ack``.
 
@@ -471,13 +472,13 @@ for ``cfg_ack`` rather than count cycles.
      - 1
      - A
      - 0
-     -
+     - 0
      - nothing pending, A is captured
    * - ``t0+1`` to ``ta-1``
      - 1
      - A
      - 0
-     -
+     - 0
      - the request crosses into ``clk_pix``, A is performed, the answer crosses back
    * - ``ta``
      - 1
@@ -489,14 +490,56 @@ for ``cfg_ack`` rather than count cycles.
      - 0, or 1 for B
      - B if ``cfg_req`` is 1
      - 0
-     -
+     - 0
      - the answer falls and crosses back
    * - ``tb``
      - 1
      - B
      - 0
-     -
+     - 0
      - the answer is seen low, B is captured (the next ``t0``)
+
+Read data outside the acknowledge cycle
+---------------------------------------
+
+From release 1.1, ``cfg_rdata`` is 0 in every ``clk_cfg`` cycle in which ``cfg_ack`` is low. In the
+``cfg_ack`` cycle it carries the same value as in release 1.0. The read data is gated by the
+register that drives ``cfg_ack``, so the rule holds from the moment a reset has cleared ``cfg_ack``,
+power-up included. You can therefore OR ``cfg_rdata`` with the read data of other register targets.
+
+Release 1.0 drives ``cfg_rdata`` straight from the read-data register. After ``cfg_ack`` falls it
+holds the last captured value (the read data, or 0 after a write) until the next ``cfg_ack``. The
+register has no reset, so that value stays through either reset, and it is unknown from power-up
+until the first transfer. Release 1.1 drives 0 in all of these cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Case
+     - ``cfg_rdata`` in release 1.0
+     - ``cfg_rdata`` in release 1.1
+   * - ``cfg_ack`` cycle
+     - read data, or 0 after a write
+     - read data, or 0 after a write
+   * - Any other cycle in functional mode
+     - last captured value
+     - 0
+   * - During ``rst_cfg_n`` and after it until the next ``cfg_ack``
+     - last captured value
+     - 0, because ``cfg_ack`` is low from the first ``clk_cfg`` edge after ``rst_cfg_n`` falls
+   * - During ``rst_pix_n`` and after it
+     - last captured value
+     - 0 except in a ``cfg_ack`` cycle. A transfer that completes across the reset carries its
+       data in that cycle as given under Resets.
+   * - Scan shift (``scan_en`` high)
+     - content of the read-data register as it shifts
+     - follows the shifted acknowledge bit. Where that bit is 1, the read-data register shows
+       through, and where it is 0, ``cfg_rdata`` is 0.
+
+In scan shift the acknowledge register is a stage of chain 7, so ``cfg_ack`` and ``cfg_rdata``
+change with the shifted pattern. This is harmless, because the register port is not used in test
+mode.
 
 Requests that meet
 ==================
@@ -644,8 +687,8 @@ alone with the outcomes below. While the chains shift in scan mode both resets a
      - the read data, the answer synchronizer, all ``clk_pix`` state and the stream. The
        captured address and write data follow the port while ``cfg_req`` is high and no answer
        is pending, but no transfer starts from them.
-     - ``cfg_ack`` low from the first ``clk_cfg`` edge after ``rst_cfg_n`` falls, and no transfer
-       starts
+     - ``cfg_ack`` low from the first ``clk_cfg`` edge after ``rst_cfg_n`` falls, ``cfg_rdata`` 0
+       with it from release 1.1, and no transfer starts
 
 No port takes a transfer while the logic behind it is in reset. ``pix_in_ready`` and
 ``pix_out_valid`` stay low until the synchronized release reaches the pixel side. A beat offered in

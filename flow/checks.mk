@@ -20,9 +20,13 @@ checks-layout: check-scan-shift check-idle-power check-clock-skew-tree check-clo
 checks-layout-fails: check-scan-shift-fails check-idle-power-fails check-clock-skew-tree-fails check-clock-skew-fails \
   check-ir-table-fails
 
+# RTL files swapped for a patched copy, as FILE=COPY, for the simulations of an ECO
+CHECK_RTL_SWAPS ?=
+CHECK_SWAP_ARGS  = $(foreach swap,$(CHECK_RTL_SWAPS),--swap $(swap))
+
 # Four-state reset run
 check-reset-x:
-	$(PYTHON) scripts/checks/reset_x.py --out $(CHECKS_DIR)/reset_x
+	$(PYTHON) scripts/checks/reset_x.py $(CHECK_SWAP_ARGS) --out $(CHECKS_DIR)/reset_x
 
 check-reset-x-netlist:
 	$(PYTHON) scripts/checks/reset_x.py --netlist $(CHECK_NETLIST) --out $(CHECKS_DIR)/reset_x_netlist
@@ -42,7 +46,7 @@ check-reset-x-fails:
 
 # Raw-to-ratio latency
 check-latency:
-	$(PYTHON) scripts/checks/latency.py --out $(CHECKS_DIR)/latency
+	$(PYTHON) scripts/checks/latency.py $(CHECK_SWAP_ARGS) --out $(CHECKS_DIR)/latency
 
 # Show that the check catches one more ratio store stage
 # The copy reads and writes the ratio store one stage later, so the word leaves a cycle later.
@@ -247,9 +251,11 @@ check-clock-skew-tree-fails:
 	@echo "check-clock-skew-tree-fails: the check caught the late SRAM clock at every corner as expected"
 
 # Static IR drop per rail and the power hand-off table
+HANDOFF_DOC ?= doc/power_handoff.rst
+
 check-ir-table:
 	$(PYTHON) scripts/checks/ir_table.py --db $(ROUTED_DB_CHECKED) $(CHECK_PARASITICS) --feed-points $(FEED_POINTS) \
-	  --rc $(CHECK_RC) --tech-lef $(CHECK_TECH_LEF) --doc doc/power_handoff.rst --out $(CHECKS_DIR)/ir_table
+	  --rc $(CHECK_RC) --tech-lef $(CHECK_TECH_LEF) --doc $(HANDOFF_DOC) --out $(CHECKS_DIR)/ir_table
 
 # Show that the check catches a grid fed at a single point
 # The copy keeps the first point of each net, next to the south-west corner of the core. The whole

@@ -1,7 +1,8 @@
 # Rainstorm-BSC flow settings
 
 # Runs
-export THREADS := 4
+# Release 1.0 was built and signed off at 8 threads, and synthesis is stamped with the count.
+export THREADS := 8
 
 # Floorplan
 # The outline is fixed at RTL freeze. The die is 285.984 x 178.740 um, 1.6:1, and the core inside
