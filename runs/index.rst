@@ -206,3 +206,14 @@ standard cells without fill, taps and decap.
      - 75,226
      - 11,355
      - Run 17: the confirming run, alone on the machine, at the release commit's flow
+   * - 18
+     - 41479f2 (build folder a copy of run 17's)
+     - release 1.1 ECO on run 17's final database, routed, signed off; not a build from an empty folder
+     - +11.9 after the ECO
+     - 0.0
+     - +9.4 ps at FF after the ECO
+     - 0
+     - 0 router violations; DRC and LVS passed; SIGNOFF PASS for the ECO's configuration
+     - 75,258
+     - 11,357
+     - Run 18: release 1.1 ECO tried on release 1.0's database

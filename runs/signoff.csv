@@ -18,3 +18,22 @@ rainstorm_bsc,setup_slack_ns,0.011888
 rainstorm_bsc,synth_cells,71842
 rainstorm_bsc,timed_endpoints,53990
 rainstorm_bsc,wire_length_um,431549
+rainstorm_bsc_eco1,bench_active_end_ns,20994
+rainstorm_bsc_eco1,bench_active_start_ns,487
+rainstorm_bsc_eco1,bench_cycles,35423
+rainstorm_bsc_eco1,bench_idle_end_ns,28994
+rainstorm_bsc_eco1,bench_idle_start_ns,24994
+rainstorm_bsc_eco1,bench_input_pixels_per_cycle,2
+rainstorm_bsc_eco1,cell_area_um2,11357.4
+rainstorm_bsc_eco1,core_area_um2,49127.8
+rainstorm_bsc_eco1,die_area_um2,51116.8
+rainstorm_bsc_eco1,excepted_endpoints,300
+rainstorm_bsc_eco1,exceptions,13
+rainstorm_bsc_eco1,hold_slack_ns,0.009429
+rainstorm_bsc_eco1,max_delays_ns,1
+rainstorm_bsc_eco1,period_ns,1
+rainstorm_bsc_eco1,power_mw,77.0287
+rainstorm_bsc_eco1,setup_slack_ns,0.011888
+rainstorm_bsc_eco1,synth_cells,71813
+rainstorm_bsc_eco1,timed_endpoints,53990
+rainstorm_bsc_eco1,wire_length_um,431612

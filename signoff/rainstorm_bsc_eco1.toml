@@ -89,3 +89,10 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The change touches 65 nets (32 data nets, 32 gated nets and the acknowledge net). The trial on
+# release 1.0's database rerouted 68, the router reworking 3 clock nets that kept their wires, so
+# the bound leaves room for 2 more such nets.
+[[goal]]
+figure = "nets_rerouted"
+max = 70

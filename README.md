@@ -20,12 +20,21 @@ signal routing of M2 to M6 is left out.
 
 ## Status
 
-The design is **signed off** by run 17: `make signoff` from an empty build folder, started at
+Release 1.0 is **signed off** by run 17: `make signoff` from an empty build folder, started at
 commit ebbcfab on eight cores, alone on the machine, gave SIGNOFF PASS (29 checks passed; frozen,
 antenna, rebuilt, levels and faults not applicable), and every project check passed. The checkout
 of the run did not change while it ran, so every file that it read is ebbcfab's. It took
-3 hours 40 minutes to the views (19:25 to 23:06 UTC) and 4 hours 38 minutes to its last check. Figures below come from
-run 17.
+3 hours 40 minutes to the views (19:25 to 23:06 UTC) and 4 hours 38 minutes to its last check. The
+table below gives release 1.0's figures, from run 17. Release 1.0 figures hold at 8 threads, the
+Makefile's default (`THREADS`), since synthesis is stamped with the thread count.
+
+Release 1.1 is **not signed off yet**. It changes one thing at the ports: `cfg_rdata` is 0 in
+every `clk_cfg` cycle in which `cfg_ack` is low (Release 1.1, below). It is an ECO on release
+1.0's final database with a sign-off configuration of its own. Run 18 tried it on run 17's
+database, the released one: `signoff run signoff/rainstorm_bsc_eco1.toml` gave SIGNOFF PASS (29
+passed) and the project checks passed, on a machine that the trial's own steps shared. The
+confirming `make signoff` from an empty build folder, which builds and signs off both releases,
+has not run to its end at the commit of this README.
 
 Run 17 repeats run 16 (runs, run 17). Run 16 gave the same verdict and the same figures, but it
 started at 2701223, its sign-off step read a later commit's pending list, and it shared the
@@ -84,6 +93,42 @@ run 14 and then on run 15, whose release runs failed on clock-pin slew and on da
 run 14 and run 15), and then on run 16, which passed but was not alone on the machine and read a
 later commit's pending list (runs, run 16).
 
+## Release 1.1
+
+From release 1.1, `cfg_rdata` is 0 in every `clk_cfg` cycle in which `cfg_ack` is low, during
+and right after either reset, and in the `cfg_ack` cycle it carries what release 1.0 carries (the
+read data, or 0 after a write). The SoC can then OR the read data of all its register targets. No
+other port changes, and the abstract (LEF) equals release 1.0's. In scan shift the read data
+follows the shifted acknowledge bit (the interface, Read data outside the acknowledge cycle, and
+the integration notes, Changes in release 1.1).
+
+The change is an ECO on release 1.0's final database, so `rtl/`, `tb/` and the flow still build
+release 1.0. The RTL and bench changes are patches (`eco/cfg_rdata_rtl.patch`,
+`eco/cfg_rdata_bench.patch`) that make applies to copies under `build/eco1/src`, and the patched
+RTL is synthesized once with release 1.0's settings as the equivalence reference.
+`eco/cfg_rdata.tcl` traces each `cfg_rdata` port back to the true-polarity net between the bit's
+inverter and its port buffer, puts an `AND2x2` there with the true-polarity acknowledge net as its
+second input, legalises only the new gates, and routes only the touched nets with release 1.0's
+ECO routing session and an empty rip-up list. Release 1.0's finish and view rules then write the
+ECO's database, GDS, LEF, netlists, SPEF, Liberty per mode and corner and SDC into `build/eco1/`.
+`signoff/rainstorm_bsc_eco1.toml` includes the same locked limits, freezes ports, pins, pin order,
+outline, placement and clock tree against release 1.0's final database, and sets the ECO's goals.
+
+| figure | goal | run 18 (trial on run 17's database) |
+|---|---|---|
+| cells added | 40 at most (32 AND2, 8 buffers) | 32, no buffer |
+| cells removed, resized, moved | 0 | 0, 0, 0 |
+| nets rerouted | 70 at most, set from run 18 | 68 (65 touched nets and 3 clock nets, runs, run 18) |
+| `cfg_rdata` setup, output budget 1.8 ns of 4 ns | >= 0 | +1830.2 ps func SS, +1945.9 TT, +2009.6 FF; +6630.2 to +6809.6 ps in shift |
+| `cfg_rdata` hold, 0 ns minimum output delay | >= 0 | +135.4 ps SS, +89.5 TT, +63.3 FF in both modes |
+| whole block setup and hold | >= 0 | +11.9 ps setup at SS; hold +9.4 ps at FF (10.0 in release 1.0) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed |
+
+The router reworked the wires of three clock nets near the first tree buffers, about 85 um from
+the change, although they were not on its rip-up list. Their cells, places and sinks are
+unchanged and the frozen check passes, but the root net's load rose by 0.87 fF, which moves the
+worst hold at FF from 10.0 to 9.4 ps and the final skew at SS from 62.2 to 61.1 ps (runs, run 18).
+
 ## RTL freeze
 
 RTL freeze was declared at commit d03114f. Three later changes (d6bc857, bdd7663 and cb0f52f)
@@ -138,8 +183,19 @@ and the utilization check's tolerance is half a point for that reason.
 
 ## What is open
 
-No sign-off item and no check of the project is open on run 17. The points below are weaknesses
-of the design or of its checks that no limit judges.
+No sign-off item and no check of the project is open on run 17 for release 1.0. Release 1.1 is
+open until one `make signoff` from an empty build folder at one commit, alone on the machine, gives
+SIGNOFF PASS for both configurations with every project check passing on both databases; run 18
+tried it on run 17's database only, with its steps sharing the machine. `.ci/run` has not yet run
+at a commit that holds the ECO. The points below are weaknesses of the design or of its checks that
+no limit judges.
+
+- The ECO's routing reworks the wires of three clock nets (`clknet_0_clk_pix`,
+  `clknet_1_0_0_clk_pix`, `clknet_1_1_0_clk_pix`) at the pins of the first tree buffers, far from
+  the change and with an empty rip-up list. The clock tree's cells and sinks are unchanged, but
+  hold at FF moves from 10.0 to 9.4 ps. Why the router reworks them is not known.
+- The new bench check was seen to fail on release 1.0's RTL in a copy outside the project (runs,
+  run 18); no make target repeats that demonstration.
 
 - The SRAM clock lead is aimed against the mean and the latest register, not against each
   macro's own channel registers, and it is set at SS only.
@@ -168,21 +224,23 @@ and the sign-off command `signoff`, which judges every build and is the project'
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: model tests, `signoff --only lock,design,bench,coverage,mutants`, the flow through global placement (without timing-driven reweighting, see the Makefile) with the floorplan and scan check, `signoff --early` on the placed database, and the project's own checks with their failing demonstrations |
+| `make test` | the test command: model tests, `signoff --only lock,design,bench,coverage,mutants`, `signoff --only lock,design,bench` for the release 1.1 ECO's patched copy, the flow through global placement (without timing-driven reweighting, see the Makefile) with the floorplan and scan check, `signoff --early` on the placed database, and the project's own checks with their failing demonstrations |
 | `make place` | synthesis, floorplan, scan swap, taps, power grid, placement and scan stitching |
 | `make global-route`, `make route` | the clock tree with its balancing, timing repair, and global or detailed routing |
 | `make views` | ECO, finish, GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make signoff` | rebuilds everything from an empty build folder, then runs `signoff` in full and the project's checks |
+| `make signoff` | rebuilds everything from an empty build folder, then runs `signoff` in full and the project's checks on release 1.0, and applies, signs off and checks the release 1.1 ECO alongside |
+| `make eco1-views` | the release 1.1 ECO on the final database, with its own final database and views under `build/eco1/` |
 | `make checks` | the project's own checks that run in CI: reset run, latency, gated flops, SLVT share, grid share, utilization |
 | `make checks-layout` | the checks on the layout: scan shift, idle power, clock skew on the repaired tree and on the final layout, and IR drop with the hand-off table (about 40 minutes) |
 | `python3 model/make_cases.py` | rewrites the bench cases in `tests/cases` from the reference model |
 
 `build/` holds every result and can be deleted at any time; each stage reruns only when the content
-of its inputs changes. `.ci/run`, which runs `make test`, passed from an empty build folder with an
-empty HOME in 21 minutes at commit 17d27be, alone on the machine after run 17, against the 20-minute
-aim: every target of `make test` ran to its end and make reported no error (the command that started
-it kept its output but not its exit status). The commit after 17d27be changes only this README. Run
-17's stages took 3 hours 40 minutes to the views on 8 threads, alone on the machine, 11 minutes of
+of its inputs changes. Every stage runs at 8 threads unless `THREADS` is given; release 1.0's
+figures hold at that count. `.ci/run`, which runs `make test`, passed from an empty build folder
+with an empty HOME in 21 minutes at commit 17d27be (release 1.0), alone on the machine after run 17,
+against the 20-minute aim: every target of `make test` ran to its end and make reported no error
+(the command that started it kept its output but not its exit status). It has not run since the
+ECO landed. Run 17's stages took 3 hours 40 minutes to the views on 8 threads, alone on the machine, 11 minutes of
 it in timing-driven placement, 41 in detailed routing and 114 in the ECO's three rounds.
 
 ## Repository
@@ -194,6 +252,7 @@ it in timing-driven placement, 41 in detailed routing and 114 in the ECO's three
 | `tb/`, `tests/` | the self-checking bench, the macro model, the generated cases, the model tests |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/`, `scripts/`, `Makefile` | synthesis script, OpenROAD stages, stack reduction, own checks |
-| `signoff/` | the sign-off configuration, the specification's locked limits, the generated feed points and the open items |
+| `signoff/` | the sign-off configurations of release 1.0 and of the release 1.1 ECO, the specification's locked limits, the generated feed points and the open items |
+| `eco/` | the release 1.1 ECO: RTL and bench patches, the ECO script, its make rules and design file, the register port path report |
 | `doc/` | specification, interface, integration notes, design review, power hand-off table, layout pictures |
 | `runs/` | the run table and the record of each run that decided something |
