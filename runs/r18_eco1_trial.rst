@@ -188,7 +188,31 @@ as release 1.0's (``u_hscale.main_left_edge`` and ``u_sequencer.raw_row[3]``).
      - 
      - equal to release 1.0's
 
-The project checks on the ECO's database, netlists and patched RTL ran in this run as far as the
-table of the README gives. ``make check-reset-x``, ``check-latency``, ``check-gated-flops`` and
-``check-slvt-share`` passed as for release 1.0, ``check-scan-shift`` passed on 8 chains and 12,432
-flops, and the skew checks passed with the figures above.
+The project checks ran on the ECO's database, its netlists and the patched RTL (``make
+eco1-signoff-checks``; the layout checks were then run again side by side with ``make -j 5``,
+because the first, serial attempt was stopped to save time). Utilization is judged at floorplan
+and the tree skew on the repaired tree, both of which the ECO shares with release 1.0.
+
+::
+
+    CHECK reset_x PASS 0 of 400 cycles with an unknown output
+    CHECK latency PASS 17 cycles for the worst pair (limit 18)
+    CHECK gated_flops PASS 99.9% of 12477 flops behind a clock gate
+    CHECK slvt_share PASS 12.0% SLVT of 75258 cells
+    CHECK grid_share PASS grid takes 4.85% of M7 tracks
+    CHECK utilization PASS utilization 47.61% of the core in cells, taps and macros (48 +- 0.5), die 1.6000:1
+    CHECK clock_skew PASS worst skew 49.8 ps at SS (SS 49.8, TT 43.0, FF 39.8 ps)
+    CHECK clock_skew PASS worst skew 61.1 ps at SS (SS 61.1, TT 54.6, FF 50.5 ps)
+    CHECK scan_shift PASS 8 chains, 12432 flops, every pattern out after exactly its chain length
+    CHECK idle_power PASS idle 2.785 mW is 12.0% of full load 23.195 mW
+    CHECK ir_table PASS VDD 2.66% (18.6 mV), VSS 2.04% (14.3 mV), M7 share 4.85%
+    CHECK eco1_lef PASS the ECO's abstract equals release 1.0's
+    eco1-lef-fails: the comparison caught the moved pin as expected
+
+Both reset runs passed (RTL with the patched register port, and the resynthesized netlist). The
+first register port path reports gave their slacks scaled by 1e12, because the script took the
+slack property for seconds. The script was fixed and the reports were run again, and the table
+above comes from the second reports.
+
+Not run in this trial: a build of release 1.0 from an empty folder, CI at a commit that holds the
+ECO, and the release run of the ECO's configuration.

@@ -186,8 +186,7 @@ and the utilization check's tolerance is half a point for that reason.
 No sign-off item and no check of the project is open on run 17 for release 1.0. Release 1.1 is
 open until one `make signoff` from an empty build folder at one commit, alone on the machine, gives
 SIGNOFF PASS for both configurations with every project check passing on both databases; run 18
-tried it on run 17's database only, with its steps sharing the machine. `.ci/run` has not yet run
-at a commit that holds the ECO. The points below are weaknesses of the design or of its checks that
+tried it on run 17's database only, with its steps sharing the machine. The points below are weaknesses of the design or of its checks that
 no limit judges.
 
 - The ECO's routing reworks the wires of three clock nets (`clknet_0_clk_pix`,
@@ -239,8 +238,10 @@ of its inputs changes. Every stage runs at 8 threads unless `THREADS` is given; 
 figures hold at that count. `.ci/run`, which runs `make test`, passed from an empty build folder
 with an empty HOME in 21 minutes at commit 17d27be (release 1.0), alone on the machine after run 17,
 against the 20-minute aim: every target of `make test` ran to its end and make reported no error
-(the command that started it kept its output but not its exit status). It has not run since the
-ECO landed. Run 17's stages took 3 hours 40 minutes to the views on 8 threads, alone on the machine, 11 minutes of
+(the command that started it kept its output but not its exit status). At 3b09097, which holds
+the ECO and runs at 8 threads, `.ci/run` passed with exit status 0 in 15 minutes 16 seconds from
+an empty build folder with an empty HOME (06:02 to 06:17 UTC); for its first 10 minutes it shared the machine with run
+18's layout checks. Run 17's stages took 3 hours 40 minutes to the views on 8 threads, alone on the machine, 11 minutes of
 it in timing-driven placement, 41 in detailed routing and 114 in the ECO's three rounds.
 
 ## Repository
