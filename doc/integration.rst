@@ -382,8 +382,9 @@ in the Port and register interface, Read data outside the acknowledge cycle.
 
 The change is made as an ECO on the final database of release 1.0. Each ``cfg_rdata`` bit passes
 through an AND2 gate between its inverter and its port buffer, with the acknowledge net as the
-second input, so the output path of ``cfg_rdata`` now also starts at the acknowledge register. The
-slack of the new output path is given in the run record of release 1.1.
+second input, so the output path of ``cfg_rdata`` now also starts at the acknowledge register. With
+the 1.8 ns output budget of the 4 ns ``clk_cfg`` period, that path has 1.83 ns of setup slack at
+SS, and the read data has at least 63 ps of hold slack at FF (runs, run 18).
 
 In scan shift (``scan_en`` high) the acknowledge register shifts with chain 7, and ``cfg_rdata``
 follows the shifted acknowledge bit. The read data can therefore toggle on your fabric while the
