@@ -217,3 +217,14 @@ standard cells without fill, taps and decap.
      - 75,258
      - 11,357
      - Run 18: release 1.1 ECO tried on release 1.0's database
+   * - 19
+     - 5d30d1f
+     - make signoff from an empty folder with ``--release``, alone on the machine: release 1.0 and its release 1.1 ECO
+     - +11.9 after the ECO; +11.9 after the release 1.1 ECO
+     - 0.0
+     - +10.0 ps at FF (release 1.0), +9.4 ps (release 1.1)
+     - 0
+     - 0 router violations; DRC and LVS passed; SIGNOFF PASS for both configurations
+     - 75,226 and 75,258
+     - 11,355 and 11,357
+     - Run 19: release 1.1, make signoff from an empty build folder

@@ -25,16 +25,18 @@ commit ebbcfab on eight cores, alone on the machine, gave SIGNOFF PASS (29 check
 antenna, rebuilt, levels and faults not applicable), and every project check passed. The checkout
 of the run did not change while it ran, so every file that it read is ebbcfab's. It took
 3 hours 40 minutes to the views (19:25 to 23:06 UTC) and 4 hours 38 minutes to its last check. The
-table below gives release 1.0's figures, from run 17. Release 1.0 figures hold at 8 threads, the
-Makefile's default (`THREADS`), since synthesis is stamped with the thread count.
+table below gives release 1.0's figures, from run 17; run 19 gave every one of them again.
+Release 1.0 figures hold at 8 threads, the Makefile's default (`THREADS`), since synthesis is
+stamped with the thread count.
 
-Release 1.1 is **not signed off yet**. It changes one thing at the ports: `cfg_rdata` is 0 in
-every `clk_cfg` cycle in which `cfg_ack` is low (Release 1.1, below). It is an ECO on release
-1.0's final database with a sign-off configuration of its own. Run 18 tried it on run 17's
-database, the released one: `signoff run signoff/rainstorm_bsc_eco1.toml` gave SIGNOFF PASS (29
-passed) and the project checks passed, on a machine that the trial's own steps shared. The
-confirming `make signoff` from an empty build folder, which builds and signs off both releases,
-has not run to its end at the commit of this README.
+Release 1.1 is **signed off** by run 19 at commit 5d30d1f: `make signoff SIGNOFF_ARGS=--release`
+from an empty build folder, alone on the machine (08:02 to 11:34 UTC on 28 December, 3 hours 31
+minutes), built release 1.0 again, applied the release 1.1 ECO to its final database, and gave
+SIGNOFF PASS for both configurations as release runs (rainstorm_bsc: 29 passed; rainstorm_bsc_eco1:
+30 passed), with every project check passing on both databases and exit status 0. Its release
+1.0 databases, up to the final DEF, have run 17's checksums, and its GDS is run 17's without time
+stamps (runs, run 19). Release 1.1 changes one thing at the ports: `cfg_rdata` is 0 in every
+`clk_cfg` cycle in which `cfg_ack` is low (Release 1.1, below).
 
 Run 17 repeats run 16 (runs, run 17). Run 16 gave the same verdict and the same figures, but it
 started at 2701223, its sign-off step read a later commit's pending list, and it shared the
@@ -114,15 +116,23 @@ ECO's database, GDS, LEF, netlists, SPEF, Liberty per mode and corner and SDC in
 `signoff/rainstorm_bsc_eco1.toml` includes the same locked limits, freezes ports, pins, pin order,
 outline, placement and clock tree against release 1.0's final database, and sets the ECO's goals.
 
-| figure | goal | run 18 (trial on run 17's database) |
+| figure | goal | run 19 (release 1.1, 5d30d1f) |
 |---|---|---|
 | cells added | 40 at most (32 AND2, 8 buffers) | 32, no buffer |
 | cells removed, resized, moved | 0 | 0, 0, 0 |
-| nets rerouted | 70 at most, set from run 18 | 68 (65 touched nets and 3 clock nets, runs, run 18) |
-| `cfg_rdata` setup, output budget 1.8 ns of 4 ns | >= 0 | +1830.2 ps func SS, +1945.9 TT, +2009.6 FF; +6630.2 to +6809.6 ps in shift |
+| nets rerouted | 70 at most, set from run 18's trial | 68 (65 touched nets and 3 clock nets, runs, run 18) |
+| `cfg_rdata` setup, output budget 1.8 ns of 4 ns | >= 0 | +1830.2 ps func SS, +1945.9 TT, +2009.6 FF; +6630.2 SS, +6745.9 TT, +6809.6 FF in shift |
 | `cfg_rdata` hold, 0 ns minimum output delay | >= 0 | +135.4 ps SS, +89.5 TT, +63.3 FF in both modes |
+| `cfg_ack` setup and hold | >= 0 | setup +1844.0, +1957.1, +2019.7 ps (func SS, TT, FF); hold +200.9, +135.9, +96.8 ps |
 | whole block setup and hold | >= 0 | +11.9 ps setup at SS; hold +9.4 ps at FF (10.0 in release 1.0) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed |
+| abstract (LEF) | equal to release 1.0's | equal (`make eco1-lef`) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 passed |
+
+The release runs of both configurations are the two sign-off runs inside run 19's `make
+signoff` (`SIGNOFF_ARGS=--release`), each with its own output folder under `build/signoff`; no
+separate release run was made after it. Run 18 had tried the ECO on run 17's database and gave
+the same figures and checksums (runs, run 18 and run 19). To rebuild release 1.0 alone, run `make views`; `make signoff` rebuilds and signs
+off both.
 
 The router reworked the wires of three clock nets near the first tree buffers, about 85 um from
 the change, although they were not on its rip-up list. Their cells, places and sinks are
@@ -183,11 +193,8 @@ and the utilization check's tolerance is half a point for that reason.
 
 ## What is open
 
-No sign-off item and no check of the project is open on run 17 for release 1.0. Release 1.1 is
-open until one `make signoff` from an empty build folder at one commit, alone on the machine, gives
-SIGNOFF PASS for both configurations with every project check passing on both databases; run 18
-tried it on run 17's database only, with its steps sharing the machine. The points below are weaknesses of the design or of its checks that
-no limit judges.
+No sign-off item and no check of the project is open for release 1.0 or release 1.1 on run 19.
+The points below are weaknesses of the design or of its checks that no limit judges.
 
 - The ECO's routing reworks the wires of three clock nets (`clknet_0_clk_pix`,
   `clknet_1_0_0_clk_pix`, `clknet_1_1_0_clk_pix`) at the pins of the first tree buffers, far from
@@ -234,15 +241,17 @@ and the sign-off command `signoff`, which judges every build and is the project'
 | `python3 model/make_cases.py` | rewrites the bench cases in `tests/cases` from the reference model |
 
 `build/` holds every result and can be deleted at any time; each stage reruns only when the content
-of its inputs changes. Every stage runs at 8 threads unless `THREADS` is given; release 1.0's
-figures hold at that count. `.ci/run`, which runs `make test`, passed from an empty build folder
-with an empty HOME in 21 minutes at commit 17d27be (release 1.0), alone on the machine after run 17,
-against the 20-minute aim: every target of `make test` ran to its end and make reported no error
-(the command that started it kept its output but not its exit status). At 3b09097, which holds
-the ECO and runs at 8 threads, `.ci/run` passed with exit status 0 in 15 minutes 16 seconds from
-an empty build folder with an empty HOME (06:02 to 06:17 UTC); for its first 10 minutes it shared the machine with run
-18's layout checks. Run 17's stages took 3 hours 40 minutes to the views on 8 threads, alone on the machine, 11 minutes of
-it in timing-driven placement, 41 in detailed routing and 114 in the ECO's three rounds.
+of its inputs changes. Every stage runs at 8 threads unless `THREADS` is given; release 1.0's and
+release 1.1's figures hold at that count. `.ci/run`, which runs `make test`, passed from an empty
+build folder with an empty HOME in 21 minutes at commit 17d27be (release 1.0), alone on the
+machine after run 17, against the 20-minute aim: every target of `make test` ran to its end and
+make reported no error (the command that started it kept its output but not its exit status). At
+3b09097, which holds the ECO and runs at 8 threads, `.ci/run` passed with exit status 0 in 15
+minutes 16 seconds from an empty build folder with an empty HOME (06:02 to 06:17 UTC); for its
+first 10 minutes it shared the machine with run 18's layout checks. It has not run at 5d30d1f,
+whose flow and test inputs are 3b09097's. Run 19 took 3 hours 31 minutes on 8 threads, alone on
+the machine, for both releases with their sign-off and checks; 22 minutes of it were release
+1.0's detailed routing and 74 its ECO's three rounds.
 
 ## Repository
 
