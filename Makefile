@@ -179,7 +179,7 @@ SIGNOFF      := signoff run signoff/rainstorm_bsc.toml -j $(THREADS)
 SIGNOFF_CI   := $(BUILD)/signoff
 
 .PHONY: test test-model test-function test-early
-test: test-model test-function test-eco1-function ci-flow test-early checks checks-fails
+test: test-model test-function test-eco1-function test-eco2-configuration ci-flow test-early checks checks-fails
 test: export GPL_TIMING_DRIVEN := 0
 
 test-model:
@@ -400,13 +400,22 @@ views: $(FINAL_GDS) $(GDS_LAYERS_OK) $(VIEW_SPEF) $(VIEW_LIBS) $(VIEW_SDC) $(VIE
 # either one failing fails the target. Each keeps its output in a log of its own. A view that fails
 # its read-back still lets both run on the layout, and fails the target at the end. The release
 # 1.1 ECO is applied to the finished database and signed off in the same way alongside
-# (eco/eco1.mk), and the target passes only if both releases pass.
-.PHONY: signoff signoff-command signoff-checks
+# (eco/eco1.mk), and release 1.2's swap is applied to release 1.1's database as soon as its views
+# exist and signed off alongside too (eco/eco2.mk). The target passes only if all three releases
+# pass.
+.PHONY: signoff signoff-command signoff-checks eco-releases
 signoff:
 	rm -rf "$$(readlink -m $(BUILD))"
 	status=0; \
 	$(MAKE) --no-print-directory -k views || status=1; \
-	$(MAKE) --no-print-directory -k -j 3 signoff-command signoff-checks eco1-signoff || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-command signoff-checks eco-releases || status=1; \
+	exit $$status
+
+# Releases 1.1 and 1.2 on release 1.0's database
+eco-releases:
+	status=0; \
+	$(MAKE) --no-print-directory -k eco1-views || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 eco1-signoff-command eco1-signoff-checks eco2-signoff || status=1; \
 	exit $$status
 
 signoff-command:
@@ -424,3 +433,6 @@ signoff-checks:
 
 # Release 1.1 ECO
 include eco/eco1.mk
+
+# Release 1.2 leakage recovery
+include eco/eco2.mk

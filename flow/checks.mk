@@ -16,9 +16,9 @@ checks: check-reset-x check-reset-x-netlist check-latency check-gated-flops chec
         check-grid-share check-utilization
 checks-fails: check-reset-x-fails check-latency-fails check-gated-flops-fails check-slvt-share-fails \
               check-grid-share-fails check-utilization-fails
-checks-layout: check-scan-shift check-idle-power check-clock-skew-tree check-clock-skew check-ir-table
+checks-layout: check-scan-shift check-idle-power check-clock-skew-tree check-clock-skew check-ir-table check-leakage
 checks-layout-fails: check-scan-shift-fails check-idle-power-fails check-clock-skew-tree-fails check-clock-skew-fails \
-  check-ir-table-fails
+  check-ir-table-fails check-leakage-fails
 
 # RTL files swapped for a patched copy, as FILE=COPY, for the simulations of an ECO
 CHECK_RTL_SWAPS ?=
@@ -273,3 +273,31 @@ check-ir-table-fails:
 	  echo "check-ir-table-fails: the check passed a grid fed at one point"; exit 1; fi
 	grep 'CHECK ir_table FAIL.*drop over 3%' $(CHECKS_DIR)/ir_table_fails/check.log
 	@echo "check-ir-table-fails: the check caught the single feed point as expected"
+
+# Standard-cell leakage by flavour and class
+# At SS, TT and FF, without the SRAMs. With LEAKAGE_REFERENCE set (release 1.1's final database for
+# release 1.2), the leakage at SS must be at most LEAKAGE_MAX_RATIO of the reference's.
+.PHONY: check-leakage check-leakage-fails
+LEAKAGE_REFERENCE ?=
+LEAKAGE_MAX_RATIO ?= 0.65
+
+check-leakage:
+	$(PYTHON) scripts/checks/leakage.py --db $(ROUTED_DB_CHECKED) $(if $(LEAKAGE_REFERENCE),--reference $(LEAKAGE_REFERENCE)) \
+	  --max-ratio $(LEAKAGE_MAX_RATIO) --platform $(PLATFORM_DIR) --out $(CHECKS_DIR)/leakage
+
+# Show that the check fails on a database measured against itself, and on a kit without FF libraries
+check-leakage-fails:
+	@mkdir -p $(CHECKS_DIR)/leakage_fails/platform/lib/NLDM
+	if $(PYTHON) scripts/checks/leakage.py --db $(ROUTED_DB_CHECKED) --reference $(ROUTED_DB_CHECKED) \
+	  --max-ratio $(LEAKAGE_MAX_RATIO) --platform $(PLATFORM_DIR) --out $(CHECKS_DIR)/leakage_fails \
+	  2>&1 | tee $(CHECKS_DIR)/leakage_fails/check.log; then \
+	  echo "check-leakage-fails: the check passed a database at 100% of itself"; exit 1; fi
+	grep 'CHECK leakage FAIL.*100.0% of the reference at SS (over 65%)' $(CHECKS_DIR)/leakage_fails/check.log
+	find $(CHECKS_DIR)/leakage_fails/platform/lib/NLDM -type l -delete
+	for library in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[ST][ST]_nldm_*; do \
+	  ln -s $$library $(CHECKS_DIR)/leakage_fails/platform/lib/NLDM/; done
+	if $(PYTHON) scripts/checks/leakage.py --db $(ROUTED_DB_CHECKED) --platform $(CHECKS_DIR)/leakage_fails/platform \
+	  --out $(CHECKS_DIR)/leakage_fails 2>&1 | tee $(CHECKS_DIR)/leakage_fails/corner.log; then \
+	  echo "check-leakage-fails: the check passed without FF libraries"; exit 1; fi
+	grep 'CHECK leakage FAIL no LVT library at the FF corner' $(CHECKS_DIR)/leakage_fails/corner.log
+	@echo "check-leakage-fails: the check caught the measure against itself and the missing corner as expected"
