@@ -315,16 +315,17 @@ proc candidate {name} {
   return [list $name $to $saved $loss [expr {$saved / $loss}]]
 }
 
-proc swapped_clock_neighbours {cells} {
+proc swapped_neighbours {cells} {
   global block original
   set found {}
   foreach name $cells {
     set inst [$block findInst $name]
-    if {![sequential [[$inst getMaster] getName]]} {
-      continue
-    }
+    set seq [sequential [[$inst getMaster] getName]]
     foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+        continue
+      }
+      if {!([$iterm isOutputSignal] || ($seq && [[$iterm getMTerm] getSigType] eq "CLOCK"))} {
         continue
       }
       foreach load [[$iterm getNet] getITerms] {
@@ -369,13 +370,15 @@ proc mend {label} {
           lappend on_path $name
         }
       }
-      # A flop swap changes its clock pin load, which moves the arrival at its neighbours on the
-      # same clock net, so with no swapped cell on the path those neighbours go back.
+      # Swap back side loads where no cell on the path was swapped
+      # A swapped load changes its pin capacitance, which moves its driver's delay, and a swapped
+      # flop does the same to its clock net. Run 20's trial stopped on a scan input 0.2 ps under
+      # its guard with no swapped cell on the path.
       if {[llength $on_path] == 0} {
-        set on_path [swapped_clock_neighbours $cells]
+        set on_path [swapped_neighbours $cells]
       }
       if {[llength $on_path] == 0} {
-        error "vt_swap: $label: $key misses its guard by [format %.1f $miss] ps with no swapped cell on its path or clock nets"
+        error "vt_swap: $label: $key misses its guard by [format %.1f $miss] ps with no swapped cell on its path or its nets"
       }
       set endpoint_cell [lindex $cells 0]
       set ordered [lsort -real -index 1 [lmap name $on_path {list $name [expr {[dict exists $rank $name] ? [dict get $rank $name] : 0.0}]}]]
