@@ -344,10 +344,47 @@ proc swapped_neighbours {cells} {
 # Each broken endpoint's worst path gives the swapped cells on it; the ones that save the least
 # leakage per picosecond are swapped back first, until their estimated losses cover the miss.
 # A hold miss takes the capturing flop first.
+# Swapped cells in an endpoint's fan-in cone and on the nets of that cone
+proc swapped_in_cone {pin_name} {
+  global original
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "vt_swap: no pin $pin_name"
+  }
+  set cone {}
+  foreach cell [get_fanin -to $pin -flat -only_cells] {
+    lappend cone [[sta::sta_to_db_inst $cell] getName]
+  }
+  set found [swapped_neighbours $cone]
+  foreach name $cone {
+    if {[dict exists $original $name] && [current_master $name] ne [dict get $original $name]
+        && [lsearch -exact $found $name] < 0} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+# Swap back every cell of a round
+proc undo_round {label} {
+  global original
+  set reverted 0
+  dict for {name master} $original {
+    if {[current_master $name] ne $master} {
+      swap $name $master
+      incr reverted
+    }
+  }
+  read_routed_wires
+  log "$label: the whole round swapped back, $reverted cells"
+  return $reverted
+}
+
 proc mend {label} {
-  global guard max_mends original rank loss
+  global guard max_mends original rank loss search
   set reverted 0
   set last {}
+  set seen {}
   for {set round 1} {$round <= $max_mends} {incr round} {
     set broken {}
     dict for {key value} [endpoints_under $guard 1] {
@@ -377,8 +414,21 @@ proc mend {label} {
       if {[llength $on_path] == 0} {
         set on_path [swapped_neighbours $cells]
       }
+
+      # Swap back the whole fan-in cone of an endpoint broken three times or not explained
+      # Each of these rounds finds another worst path to the same endpoint, and one setup miss of
+      # 0.6 ps in run 20's trial had no swapped cell on its path or its nets.
+      dict incr seen $key
+      if {[llength $on_path] == 0 || [dict get $seen $key] >= 3} {
+        set on_path [swapped_in_cone [lindex $key 2]]
+        dict set seen $key 0
+        log [format "%s: %s %.1f ps under its guard, %d swapped cells in its cone" $label $key $miss [llength $on_path]]
+      }
       if {[llength $on_path] == 0} {
-        error "vt_swap: $label: $key misses its guard by [format %.1f $miss] ps with no swapped cell on its path or its nets"
+        if {$search} {
+          return [expr {$reverted + [undo_round $label]}]
+        }
+        error "vt_swap: $label: $key misses its guard by [format %.1f $miss] ps with no swapped cell in its cone"
       }
       set endpoint_cell [lindex $cells 0]
       set ordered [lsort -real -index 1 [lmap name $on_path {list $name [expr {[dict exists $rank $name] ? [dict get $rank $name] : 0.0}]}]]
@@ -408,6 +458,9 @@ proc mend {label} {
   set left [llength [dict keys [dict filter [endpoints_under $guard] script {key value} {
     expr {[lindex $value 0] < [guard_of $key] - 0.01}}]]]
   if {$left > 0} {
+    if {$search} {
+      return [expr {$reverted + [undo_round $label]}]
+    }
     error "vt_swap: $label: $left endpoints still under their guard after $max_mends rounds"
   }
   return $reverted
