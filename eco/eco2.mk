@@ -15,6 +15,7 @@ ECO2_ROUNDS       := 6
 ECO2_MEND_ROUNDS  := 12
 ECO2_SHARE        := 2.0
 ECO2_MARGIN       := 1.2
+ECO2_MIN_GAIN     := 0.01
 
 .PHONY: eco2-swap eco2-views eco2-lef eco2-lef-fails eco2-signoff eco2-signoff-command eco2-signoff-checks \
         test-eco2-configuration
@@ -22,11 +23,11 @@ ECO2_MARGIN       := 1.2
 $(ECO2_SWAP_DIR)/swap.stamp: $(ECO2_START_DB) $(ECO2_START_SPEF) FORCE
 	$(call stamp,$(ECO2_START_DB) $(ECO2_START_SPEF) eco/vt_swap.tcl scripts/read_corner_libraries.tcl \
 	  scripts/checks/leakage.py constraints/func.sdc constraints/shift.sdc,$(ECO2_GUARD_PS) $(ECO2_ROUNDS) \
-	  $(ECO2_MEND_ROUNDS) $(ECO2_SHARE) $(ECO2_MARGIN) $(ECO_SLEW_MARGIN) $(FILL_CELLS) $(THREADS))
+	  $(ECO2_MEND_ROUNDS) $(ECO2_SHARE) $(ECO2_MARGIN) $(ECO2_MIN_GAIN) $(ECO_SLEW_MARGIN) $(FILL_CELLS) $(THREADS))
 
 ECO2_ENV = PLATFORM_DIR=$(PLATFORM_DIR) INPUT_DB=$(ECO2_START_DB) SPEF=$(ECO2_START_SPEF) LEAKAGE_TABLE=$(ECO2_TABLE) GUARD_PS=$(ECO2_GUARD_PS) \
            ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) SWAP_ROUNDS=$(ECO2_ROUNDS) SWAP_MEND_ROUNDS=$(ECO2_MEND_ROUNDS) \
-           SWAP_SHARE=$(ECO2_SHARE) SWAP_MARGIN=$(ECO2_MARGIN) REPORT_DIR=$(ECO2_SWAP_DIR) FILL_CELLS="$(FILL_CELLS)"
+           SWAP_SHARE=$(ECO2_SHARE) SWAP_MARGIN=$(ECO2_MARGIN) SWAP_MIN_GAIN=$(ECO2_MIN_GAIN) REPORT_DIR=$(ECO2_SWAP_DIR) FILL_CELLS="$(FILL_CELLS)"
 
 # The swap in three sessions
 # The first searches in func, the second applies its swaps in shift and swaps back what breaks

@@ -398,6 +398,7 @@ proc mend {label} {
       return $reverted
     }
     set back {}
+    set cones 0
     dict for {key value} $broken {
       lassign $value miss cells
       set delay [lindex $key 0]
@@ -422,7 +423,7 @@ proc mend {label} {
       if {[llength $on_path] == 0 || [dict get $seen $key] >= 3} {
         set on_path [swapped_in_cone [lindex $key 2]]
         dict set seen $key 0
-        log [format "%s: %s %.1f ps under its guard, %d swapped cells in its cone" $label $key $miss [llength $on_path]]
+        incr cones
       }
       if {[llength $on_path] == 0} {
         if {$search} {
@@ -453,7 +454,7 @@ proc mend {label} {
       incr reverted
     }
     read_routed_wires
-    log "$label: mend round $round, [dict size $broken] endpoints under their guard, [dict size $back] cells swapped back"
+    log "$label: mend round $round, [dict size $broken] endpoints under their guard ($cones by their cone), [dict size $back] cells swapped back"
   }
   set left [llength [dict keys [dict filter [endpoints_under $guard] script {key value} {
     expr {[lindex $value 0] < [guard_of $key] - 0.01}}]]]
@@ -506,6 +507,8 @@ if {$applied} {
 }
 
 # Search in ranked batches
+set start_leakage [leakage_total]
+set last_leakage $start_leakage
 if {$search} {
   for {set round 1} {$round <= $max_rounds} {incr round} {
     set candidates {}
@@ -537,8 +540,18 @@ if {$search} {
     set reverted [mend_slew "round $round" [dict keys $before]]
     incr reverted [mend "round $round"]
     set original $keep_original
+    set now [leakage_total]
     log [format "round %d: %d swapped back, %d stand, leakage %.2f uW at SS (table): %s" $round $reverted \
-      [expr {[dict size $before] - $reverted}] [leakage_total] [worst_slacks]]
+      [expr {[dict size $before] - $reverted}] $now [worst_slacks]]
+
+    # Stop once a round saves less than SWAP_MIN_GAIN of the leakage before any swap
+    # In run 20's first full trial the third and fourth rounds saved 2.9% and 0.9% and swapped
+    # back most of what they tried.
+    if {$last_leakage - $now < $::env(SWAP_MIN_GAIN) * $start_leakage} {
+      log "round $round: saved less than [expr {100 * $::env(SWAP_MIN_GAIN)}]% of the leakage before any swap, so the search stops"
+      break
+    }
+    set last_leakage $now
   }
 }
 
