@@ -215,7 +215,8 @@ if {$::env(SWAPS_IN) ne ""} {
     if {[string match #* $line] || [string trim $line] eq ""} {
       continue
     }
-    lassign $line name from to
+    # Split on spaces, since a list read would drop the escapes in the database's names
+    lassign [regexp -inline -all {\S+} $line] name from to
     if {![dict exists $original $name] || [dict get $original $name] ne $from} {
       error "vt_swap: the listed swap of $name from $from does not fit the database"
     }
