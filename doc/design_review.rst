@@ -412,3 +412,74 @@ Both findings were fixed in the plan.
        the script on the release 1.0 database.
      - the frozen figures (``cells_added``, ``nets_rerouted``) and the goals of the ECO's sign-off
        configuration, in the run record of release 1.1
+
+Release 1.2 review
+==================
+
+Release 1.2 lowers the standard-cell leakage by threshold-voltage swaps on the final database of
+release 1.1. The plan for this change was given to one reviewer together with the requirements,
+and was read against the released design's flow scripts, sign-off configurations and the kit's
+Liberty and LEF files. The reviewer confirmed that the three flavours of each of the kit's 212
+cells differ only in their implant layers, that a flavour swap passes the frozen logic and clock
+tree checks (sinks are recorded by their driver), and that a flop's clock pin load changes by 3.0
+to 3.7% with its flavour. All four findings were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Sign-off's power check sums the leakage of all leaf instances, the nine SRAMs included
+       (128.9 µW each in the macro's Liberty, 1.1601 mW in all), against about 0.16 mW of
+       standard-cell leakage at TT. No swap changes the SRAMs' part, and a goal of 65% of that
+       figure could not be met even if no standard cell leaked.
+     - high
+     - The goal in ``signoff/rainstorm_bsc_eco2.toml`` takes the SRAMs out,
+       ``(leakage_power_mw - 1.1601) / 0.155477 <= 0.65``, derived in a comment there. The
+       project's leakage check reads standard cells only (the specification, Leakage recovery in
+       release 1.2).
+     - release 1.1's sign-off power run (run 19), whose nine SRAM rows sum to 1.1601 mW and whose
+       standard cells give 0.155477 mW, and the formula gives 100% for release 1.1. The same
+       formula judges release 1.2 as a goal of its configuration (runs, run 20), and
+       ``make check-leakage`` measures standard cells only.
+   * - T1
+     - In ``shift`` the kit's clock gate Liberty passes no clock edge while ``scan_en`` is 1, so a
+       swap timed with the flow's stock corner libraries would see no gated register in
+       ``shift``, and none of the 12,432 scan-input paths, the block's shortest hold paths. A flop
+       swap moves the scan input's hold time by up to 7 ps at FF, and a hold miss in shift would
+       first show at sign-off.
+     - medium
+     - The swap's shift session reads the corner libraries through the project's reader
+       (``scripts/read_corner_libraries.tcl``), which removes the condition on the clock gates'
+       falling arc as sign-off does. The session fails if any scan input has no hold slack.
+     - the shift session's log, which gives the number of scan inputs with a hold slack and the
+       worst of them (runs, run 20: 12,432 scan inputs, the worst at 10.3 ps)
+   * - R1
+     - ``make signoff`` took 3 h 31 min for two releases (run 19), and release 1.0 alone once took
+       4 h 38 min (run 17). A third release adds its own sign-off (about 32 minutes) and layout
+       checks (about 40), and a swap without bounds, timing tens of thousands of candidates again
+       and again, could push the run past a working session.
+     - medium
+     - Ranked rounds of swaps timed together, at most 6, and none after a round that saves less
+       than 1% of the leakage. Each cell may lose only its share of its path's room. The cells
+       behind an endpoint that breaks the guard band are swapped back, in at most 12 rounds, and
+       a round that cannot be mended is undone. The swap has a budget of about 45 minutes on 8
+       threads.
+     - the trial on release 1.1's database, which logs the swap's time (runs, run 20: 34
+       minutes on 8 threads), and the confirming ``make signoff``, not yet run
+   * - F1
+     - Each flavour has its own fillers, since a gap takes the implant of the cells beside it.
+       Keeping the old fill would leave LVT fillers between swapped RVT cells as narrow implant
+       strips, which the flow's filling otherwise avoids. The kit's deck checks only implant
+       overlap and would not find them.
+     - low
+     - After the swaps the fillers are removed and placed again with the flow's filler list.
+       Fillers have no wires, and the frozen check does not count physical cells.
+     - the stage's count of fillers whose flavour differs from both neighbours, before and after
+       filling again (runs, run 20: 1,745 before, 0 after), and the frozen figures of 0 cells added, removed or moved and 0
+       nets rerouted

@@ -390,6 +390,76 @@ In scan shift (``scan_en`` high) the acknowledge register shifts with chain 7, a
 follows the shifted acknowledge bit. The read data can therefore toggle on your fabric while the
 chains shift. This is harmless, because the register port is not used in test mode.
 
+Changes in release 1.2
+======================
+
+Release 1.2 lowers the block's standard-cell leakage and changes nothing that you connect to.
+Cells with timing room were swapped to a slower threshold-voltage flavour on the final database of
+release 1.1 (the specification, Leakage recovery in release 1.2). The function and the ports are
+release 1.1's. In this kit the flavours of a cell share footprint, pins and metal, so only the
+threshold-voltage implant masks and the Liberty timing views change for you.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - Release 1.2 against release 1.1
+   * - GDS
+     - the same placement, wires and vias. A swapped cell differs from its release 1.1 master on
+       the threshold-voltage implant layers only, and the fillers are placed again after the
+       swaps.
+   * - LEF (``rainstorm_bsc.lef``)
+     - equal byte for byte (``make eco2-lef``). The outline, the pin positions and the
+       obstructions are release 1.1's.
+   * - Liberty (``rainstorm_bsc_MODE_CORNER.lib``)
+     - written again. Arcs of ports whose paths hold swapped cells change, within the block's port
+       budgets. A swapped flop changes its clock pin load by 3.0 to 3.7%, and you should take
+       the clock latency from the release 1.2 models.
+   * - Verilog (``rainstorm_bsc.v``, ``rainstorm_bsc_physical.v``)
+     - the same instances and nets. Only cell names change, in their flavour suffix (for example
+       ``BUFx2_ASAP7_75t_L`` becomes ``BUFx2_ASAP7_75t_R``), and the physical netlist holds the
+       fillers that were placed again.
+   * - SPEF, SDC
+     - the SPEF is extracted again from the same wires, and the SDC holds the same constraints
+
+No endpoint inside the block falls below the lower of its release 1.1 slack and +10 ps, in setup
+at SS and in hold at FF and SS. The block therefore keeps release 1.1's hold margin at its
+registers. The scan chains and their order are release 1.1's.
+
+The table gives the standard-cell leakage from the project's leakage check
+(``make check-leakage``), without the SRAMs, taps and fillers. Release 1.2 must stay at or below
+65% of release 1.1's leakage at SS by this check, and at TT by sign-off's power check, which weighs
+each cell's states by the workload (the specification, Leakage recovery in release 1.2). With the
+SRAMs taken out, sign-off put release 1.1's standard cells at 0.155477 mW (run 19).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Release 1.1, run 19 (µW)
+     - Release 1.2, run 20 (µW)
+     - Release 1.2 against release 1.1
+   * - SS
+     - 708.81
+     - 360.70
+     - 50.9%
+   * - TT
+     - 98.28
+     - 46.89
+     - 47.7%
+   * - FF
+     - 62.16
+     - 30.65
+     - 49.3%
+
+``make eco2-signoff`` reruns release 1.2 from an existing release 1.1 database: the swap, the
+views, sign-off and the project's checks. It writes the final database and GDS into
+``build/eco2/final/`` and the other views into ``build/eco2/views/``. ``make signoff`` builds and
+signs off all three releases from an empty build folder. The sign-off state of release 1.2 is
+given in the README.
+
 Test
 ====
 

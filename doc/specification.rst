@@ -1184,3 +1184,121 @@ entry's reset and every pending-to-active copy changes a checked output beat.
 Each target that is not met yet stands in ``signoff/pending`` with its figure. The SRAM is the kit's
 abstract ``fakeram_256x128`` model, so every figure that rests on its timing or power is an
 estimate. Measured results are given in the README with their runs.
+
+Leakage recovery in release 1.2
+===============================
+
+Release 1.2 lowers the leakage of release 1.1's standard cells. The block sits idle between frames
+most of the time in a sealed, passively cooled controller, and the idle heat that matters is that
+of the hot case, at the SS corner's 100 C, where the cells leak most. Cells that have timing room
+take a slower threshold-voltage flavour. The change is a script (``eco/vt_swap.tcl``) on release
+1.1's final database. The function, the ports and the registers are release 1.1's, and neither the
+RTL nor the bench changes.
+
+In this kit the three flavours of a cell have the same footprint, pins and metal and differ only in
+their threshold-voltage implant layers. A swap therefore changes a cell's master and nothing else.
+
+Swaps
+-----
+
+Data-path cells and flops may swap, one flavour at a time, from SLVT to LVT or from LVT to RVT.
+The search runs in rounds, and a cell can go from SLVT to LVT in one round and on to RVT in a
+later one. Each round ranks the candidates by leakage saved per picosecond of estimated delay lost,
+swaps them together and times them. A cell's estimated loss is its delay times 18% (SLVT to LVT)
+or 25% (LVT to RVT), and with a margin of 1.2 it must fit the cell's share of its path's room,
+which is the path's slack above the guard in proportion to the cell's part of the path's delay
+(the path taken as one ``clk_pix`` period less its slack), times 2 in the first round and doubled
+in each later one. The cells behind any endpoint that then breaks the guard band are swapped back,
+side loads of the path's nets too where no cell on the path was swapped, and the whole fan-in
+cone of an endpoint that breaks three times. The search stops after six rounds, or once a round
+saves less than 1% of release 1.1's leakage. The leakage targets below are a floor, not a stopping
+point.
+
+The clock network keeps its cells. It consists of the cells with an output in the propagated
+clock network: the tree buffers, the root driver, the clock gates and the SRAM clock chain. The
+SRAMs and the physical cells are not candidates. No cell is added, removed or moved, and no wire or
+via changes.
+
+The fillers are removed and placed again with the flow's filler list after the swaps, because
+each flavour has its own fillers and a gap takes the implant of the cells beside it. Fillers have
+no wires, and the metal stays as it is.
+
+Guard band
+----------
+
+A swap stands only where timing keeps the guard band below. Timing uses release 1.1's extracted
+parasitics, which stay exact because no wire changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Check
+     - Mode and corner
+     - Rule
+   * - Setup
+     - ``func`` at SS
+     - no endpoint falls below the lower of its release 1.1 slack and +10 ps
+   * - Hold
+     - ``func`` and ``shift`` at FF and SS
+     - no endpoint falls below the lower of its release 1.1 slack and +10 ps
+   * - Scan inputs
+     - ``shift`` at FF and SS
+     - each scan flop's scan input has a hold slack
+   * - Slew
+     - both modes at FF and SS
+     - at most 288 ps at each load pin of a swapped cell, which is the 320 ps limit less the
+       flow's 10% ECO slew margin
+   * - Slew and capacitance
+     - both modes at FF and SS
+     - no new violation
+
+The kit's clock gates carry a condition on their falling arc that blocks the clock while the test
+enable is held at 1, as ``scan_en`` holds it in ``shift``. The swap reads the kit's libraries
+through the project's corner library reader (``scripts/read_corner_libraries.tcl``), which
+removes that condition as sign-off does. Without it no gated register, and none of the scan-input
+paths, would be timed in ``shift``.
+
+Paths to and from the SRAMs keep the same guard band. The swap reports their slack apart, because
+it rests on the macro's typical-only view.
+
+Leakage targets
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Figure
+     - Target
+     - Measured by
+   * - Standard-cell leakage at TT
+     - at most 65% of release 1.1's, by the formula below
+     - sign-off's power check, as a goal of ``signoff/rainstorm_bsc_eco2.toml``
+   * - Standard-cell leakage at SS
+     - at most 65% of release 1.1's
+     - ``make check-leakage`` against release 1.1's final database
+   * - Cells added, removed or moved, nets routed again
+     - 0
+     - sign-off's frozen check against release 1.1's final database
+   * - Cells resized
+     - recorded, not bounded (each swap counts as one)
+     - sign-off's frozen check
+   * - Abstract (LEF)
+     - equal to release 1.1's
+     - ``make eco2-lef``
+
+The project's leakage check (``scripts/checks/leakage.py``) takes each cell's leakage as the mean
+of the state leakage values that the kit's Liberty gives for its master, since the kit's cells
+carry no single leakage value. It sums them at SS, TT and FF by flavour (RVT, LVT and SLVT) and by
+class (clock network, flops and other cells), and leaves out the SRAMs, taps and fillers.
+
+Sign-off's power check gives its leakage figure at the typical corner, with each cell's states
+weighted by the workload's state probabilities, and counts all leaf instances, the nine SRAMs
+included. The macro's Liberty gives each SRAM 128.9 µW, 1.1601 mW for the nine, and no swap
+changes them. Release 1.1's sign-off (run 19) gave 1.315577 mW, of which its standard cells leak
+0.155477 mW. The goal takes the SRAMs out:
+
+::
+
+   (leakage_power_mw - 1.1601) / 0.155477 <= 0.65

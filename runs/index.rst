@@ -228,3 +228,14 @@ standard cells without fill, taps and decap.
      - 75,226 and 75,258
      - 11,355 and 11,357
      - Run 19: release 1.1, make signoff from an empty build folder
+   * - 20
+     - 450d528 and 6055d71 (build folder run 19's)
+     - release 1.2 swap on run 19's release 1.1 database, views, signed off; not a build from an empty folder
+     - +10.1 after the swap
+     - 0.0
+     - +10.1 ps at FF after the swap
+     - 0
+     - 0 router violations (no routing); DRC and LVS passed; SIGNOFF PASS for the release 1.2 configuration
+     - 75,258
+     - 11,357
+     - Run 20: release 1.2 swap tried on release 1.1's database

@@ -37,3 +37,23 @@ rainstorm_bsc_eco1,setup_slack_ns,0.011888
 rainstorm_bsc_eco1,synth_cells,71813
 rainstorm_bsc_eco1,timed_endpoints,53990
 rainstorm_bsc_eco1,wire_length_um,431612
+rainstorm_bsc_eco2,bench_active_end_ns,20994
+rainstorm_bsc_eco2,bench_active_start_ns,487
+rainstorm_bsc_eco2,bench_cycles,35423
+rainstorm_bsc_eco2,bench_idle_end_ns,28994
+rainstorm_bsc_eco2,bench_idle_start_ns,24994
+rainstorm_bsc_eco2,bench_input_pixels_per_cycle,2
+rainstorm_bsc_eco2,cell_area_um2,11357.4
+rainstorm_bsc_eco2,core_area_um2,49127.8
+rainstorm_bsc_eco2,die_area_um2,51116.8
+rainstorm_bsc_eco2,excepted_endpoints,300
+rainstorm_bsc_eco2,exceptions,13
+rainstorm_bsc_eco2,hold_slack_ns,0.00987
+rainstorm_bsc_eco2,max_delays_ns,1
+rainstorm_bsc_eco2,period_ns,1
+rainstorm_bsc_eco2,power_mw,76.3525
+rainstorm_bsc_eco2,setup_slack_ns,0.010053
+rainstorm_bsc_eco2,standard_cell_leakage_ratio,0.446375
+rainstorm_bsc_eco2,synth_cells,71813
+rainstorm_bsc_eco2,timed_endpoints,53990
+rainstorm_bsc_eco2,wire_length_um,431612

@@ -38,6 +38,13 @@ SIGNOFF PASS for both configurations as release runs (rainstorm_bsc: 29 passed; 
 stamps (runs, run 19). Release 1.1 changes one thing at the ports: `cfg_rdata` is 0 in every
 `clk_cfg` cycle in which `cfg_ack` is low (Release 1.1, below).
 
+Release 1.2, a leakage recovery by threshold-voltage swap on release 1.1's database, is **not yet
+signed off**. Its trial, run 20, on run 19's release 1.1 database gave SIGNOFF PASS for its own
+configuration (29 passed, written with `--record`) and every project check passed, with the
+standard cells' leakage at 44.6% of release 1.1's at the typical corner by sign-off's power figure
+and 50.9% at SS by the project's check (Release 1.2, below). The `make signoff` from an empty
+build folder that signs it off has not run.
+
 Run 17 repeats run 16 (runs, run 17). Run 16 gave the same verdict and the same figures, but it
 started at 2701223, its sign-off step read a later commit's pending list, and it shared the
 machine. Run 17 gave every figure of the table below as run 16 did, and its ECO printed the same
@@ -131,13 +138,58 @@ outline, placement and clock tree against release 1.0's final database, and sets
 The release runs of both configurations are the two sign-off runs inside run 19's `make
 signoff` (`SIGNOFF_ARGS=--release`), each with its own output folder under `build/signoff`; no
 separate release run was made after it. Run 18 had tried the ECO on run 17's database and gave
-the same figures and checksums (runs, run 18 and run 19). To rebuild release 1.0 alone, run `make views`; `make signoff` rebuilds and signs
-off both.
+the same figures and checksums (runs, run 18 and run 19). To rebuild release 1.0 alone, run `make views`, and release 1.1 on it, `make
+eco1-views`; `make signoff` rebuilds and signs off all three releases.
 
 The router reworked the wires of three clock nets near the first tree buffers, about 85 um from
 the change, although they were not on its rip-up list. Their cells, places and sinks are
 unchanged and the frozen check passes, but the root net's load rose by 0.87 fF, which moves the
 worst hold at FF from 10.0 to 9.4 ps and the final skew at SS from 62.2 to 61.1 ps (runs, run 18).
+
+## Release 1.2
+
+Release 1.2 lowers the standard cells' leakage, for the idle heat of the hot case, by swapping
+cells of release 1.1's final database to a higher threshold-voltage flavour wherever timing keeps
+its guard band (the specification, Leakage recovery in release 1.2). The flavours of a cell share
+footprint, pins and metal, so only the implant masks and the timing views change: no cell is
+added, removed or moved, no wire changes, the clock network keeps its cells, and the LEF equals
+release 1.1's. Function and ports are release 1.1's (the integration notes, Changes in release
+1.2).
+
+`eco/vt_swap.tcl` times func at SS and FF with the project's corner library reader and release
+1.1's extracted wires, ranks the candidates by leakage saved per picosecond lost, swaps them in
+rounds bounded by each path's room, and swaps back the cells behind any endpoint that falls below
+the lower of its release 1.1 slack and +10 ps (setup at SS, hold at FF and SS). A second session
+applies the result in shift and a third in func again, and the third places the fillers again and
+writes the database. Release 1.0's finish and view rules then write release 1.2's views into
+`build/eco2/`. `signoff/rainstorm_bsc_eco2.toml` takes release 1.1's patched RTL and bench and its
+resynthesized netlist, freezes ports, pins, pin order, outline, placement, clock tree, logic and
+the layers M1 to M7 and V0 to V6 against release 1.1's final database, and sets the goals.
+
+| figure | goal | release 1.1 (run 19) | run 20 (release 1.2 trial) |
+|---|---|---|---|
+| swaps (cells resized) | recorded | | 18,699: flops 10,553 LVT to RVT; other cells 2,987 LVT to RVT, 3,074 SLVT to LVT, 2,085 SLVT to RVT |
+| cells added, removed, moved; nets rerouted | 0 | | 0, 0, 0; 0 |
+| standard-cell leakage at TT, sign-off's power check less the SRAMs' 1.1601 mW | 65% of release 1.1's at most | 0.155477 mW | 0.069401 mW, 44.6% |
+| standard-cell leakage at SS, TT, FF (`make check-leakage`) | 65% of release 1.1's at SS at most | 708.81, 98.28, 62.16 uW | 360.70, 46.89, 30.65 uW (50.9%, 47.7%, 49.3%) |
+| setup, worst at SS (func), at FF; shift at SS | >= 0, guard +10 ps | +11.9 ps | +10.1, +292.4 ps; +729.3 ps |
+| hold, worst at FF in func and shift, at SS | >= 0, guard +10 ps or release 1.1's slack | +9.4, +16.9 ps | +9.9, +24.0 ps |
+| SRAM paths, setup at SS to and from the macros; hold at FF | same guard, typical-only macro view | +341.9, +292.5; +15.8, +134.0 ps | +227.4, +258.9; +23.4, +133.7 ps |
+| clock skew on the final layout, SS | 80 ps at most | 61.1 ps | 61.2 ps |
+| SLVT cells | 25% at most | 12.0% | 5.1% |
+| idle against full load (typical corner) | 15% at most | 12.0% | 11.8% (2.678 of 22.731 mW) |
+| total power on the workload | | 77.03 mW | 76.35 mW |
+| abstract (LEF) | equal to release 1.1's | | equal (`make eco2-lef`) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 29 passed (`--record`, not a release run) |
+
+The figures of run 20 are from the swap's own sessions where they name SRAM paths, and from
+sign-off and the project's checks otherwise (runs, run 20). Run 20 is a trial on run 19's build
+folder: the search session ran at 450d528 and the shift and final sessions at 6055d71, whose only
+change is how the swap list is read. The swap took 34 minutes on 8 threads.
+
+`make eco2-signoff` reruns release 1.2 from an existing release 1.1 database, and `make signoff`
+builds and signs off all three releases from an empty build folder. Release 1.2 is not signed off
+yet: no `make signoff` from an empty build folder has built it (What is open).
 
 ## RTL freeze
 
@@ -194,7 +246,18 @@ and the utilization check's tolerance is half a point for that reason.
 ## What is open
 
 No sign-off item and no check of the project is open for release 1.0 or release 1.1 on run 19.
-The points below are weaknesses of the design or of its checks that no limit judges.
+Release 1.2 passed its trial (run 20) but is not signed off until one `make signoff` from an empty
+build folder at one commit builds all three releases and passes. The points below are weaknesses
+of the design or of its checks that no limit judges.
+
+- Release 1.2's swap judges its guard band in its own sessions, whose worst hold at FF (+10.1 ps)
+  is 0.2 ps above sign-off's on the same database (+9.87 ps, release 1.1: +9.4). Its worst scan
+  input hold in shift is +10.3 ps; sign-off's worst shift hold, +9.87 ps, is not at a scan input.
+- The swap's loss estimate is the cell's delay times a fixed slowdown (18% or 25%), and its
+  rounds 3 and 4 swapped back 76% and 93% of what they tried, so a finer estimate could save
+  more. The goal is met with room (44.6% against 65%).
+- The leakage check's failing demonstrations (`make checks-layout-fails`) ran once on release
+  1.1's database (runs, run 20); `make signoff` does not run them.
 
 - The ECO's routing reworks the wires of three clock nets (`clknet_0_clk_pix`,
   `clknet_1_0_0_clk_pix`, `clknet_1_1_0_clk_pix`) at the pins of the first tree buffers, far from
@@ -230,14 +293,15 @@ and the sign-off command `signoff`, which judges every build and is the project'
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: model tests, `signoff --only lock,design,bench,coverage,mutants`, `signoff --only lock,design,bench` for the release 1.1 ECO's patched copy, the flow through global placement (without timing-driven reweighting, see the Makefile) with the floorplan and scan check, `signoff --early` on the placed database, and the project's own checks with their failing demonstrations |
+| `make test` | the test command: model tests, `signoff --only lock,design,bench,coverage,mutants`, `signoff --only lock,design,bench` for the release 1.1 ECO's patched copy, `signoff validate` and `signoff --only lock` for release 1.2's configuration, the flow through global placement (without timing-driven reweighting, see the Makefile) with the floorplan and scan check, `signoff --early` on the placed database, and the project's own checks with their failing demonstrations |
 | `make place` | synthesis, floorplan, scan swap, taps, power grid, placement and scan stitching |
 | `make global-route`, `make route` | the clock tree with its balancing, timing repair, and global or detailed routing |
 | `make views` | ECO, finish, GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make signoff` | rebuilds everything from an empty build folder, then runs `signoff` in full and the project's checks on release 1.0, and applies, signs off and checks the release 1.1 ECO alongside |
+| `make signoff` | rebuilds everything from an empty build folder, then runs `signoff` in full and the project's checks on release 1.0, and applies, signs off and checks the release 1.1 ECO and then release 1.2's swap alongside |
 | `make eco1-views` | the release 1.1 ECO on the final database, with its own final database and views under `build/eco1/` |
+| `make eco2-signoff` | release 1.2 from an existing release 1.1 database: the swap, its database and views under `build/eco2/`, `signoff` and the project's checks |
 | `make checks` | the project's own checks that run in CI: reset run, latency, gated flops, SLVT share, grid share, utilization |
-| `make checks-layout` | the checks on the layout: scan shift, idle power, clock skew on the repaired tree and on the final layout, and IR drop with the hand-off table (about 40 minutes) |
+| `make checks-layout` | the checks on the layout: scan shift, idle power, clock skew on the repaired tree and on the final layout, IR drop with the hand-off table, and standard-cell leakage by flavour and class (about 40 minutes) |
 | `python3 model/make_cases.py` | rewrites the bench cases in `tests/cases` from the reference model |
 
 `build/` holds every result and can be deleted at any time; each stage reruns only when the content
@@ -248,8 +312,11 @@ machine after run 17, against the 20-minute aim: every target of `make test` ran
 make reported no error (the command that started it kept its output but not its exit status). At
 3b09097, which holds the ECO and runs at 8 threads, `.ci/run` passed with exit status 0 in 15
 minutes 16 seconds from an empty build folder with an empty HOME (06:02 to 06:17 UTC); for its
-first 10 minutes it shared the machine with run 18's layout checks. It has not run at 5d30d1f,
-whose flow and test inputs are 3b09097's. Run 19 took 3 hours 31 minutes on 8 threads, alone on
+first 10 minutes it shared the machine with run 18's layout checks. At 911114b, which adds
+release 1.2's configuration check, `.ci/run` passed with exit status 0 in 11 minutes 50 seconds
+(16:46 to 16:58 UTC on 28 December) from an empty build folder with an empty HOME, while run 20's
+swap shared the machine. The later commits change only the swap script, release 1.2's make
+rules, whose targets `make test` does not run, and documents. Run 19 took 3 hours 31 minutes on 8 threads, alone on
 the machine, for both releases with their sign-off and checks; 22 minutes of it were release
 1.0's detailed routing and 74 its ECO's three rounds.
 
@@ -262,7 +329,7 @@ the machine, for both releases with their sign-off and checks; 22 minutes of it 
 | `tb/`, `tests/` | the self-checking bench, the macro model, the generated cases, the model tests |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/`, `scripts/`, `Makefile` | synthesis script, OpenROAD stages, stack reduction, own checks |
-| `signoff/` | the sign-off configurations of release 1.0 and of the release 1.1 ECO, the specification's locked limits, the generated feed points and the open items |
-| `eco/` | the release 1.1 ECO: RTL and bench patches, the ECO script, its make rules and design file, the register port path report |
+| `signoff/` | the sign-off configurations of releases 1.0, 1.1 and 1.2, the specification's locked limits, the generated feed points and the open items |
+| `eco/` | the release 1.1 ECO (RTL and bench patches, the ECO script, its make rules and design file, the register port path report) and release 1.2's swap script and make rules |
 | `doc/` | specification, interface, integration notes, design review, power hand-off table, layout pictures |
 | `runs/` | the run table and the record of each run that decided something |
