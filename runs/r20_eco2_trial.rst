@@ -184,11 +184,21 @@ Sign-off's worst hold at FF (+9.87 ps) is 0.2 ps under the swap's own figure on 
 (+10.1 ps), and it is not at a scan input: the swap's shift session put the worst scan input at
 +10.3 ps. It stays above release 1.1's +9.4 ps, which was the guard of that endpoint.
 
+Repeat through make
+-------------------
+
+After the records, ``make eco2-swap`` ran the whole stage once more at 1380d3b (the same stage as
+6055d71), in the same build folder and alone on the machine, from 19:55 to 20:24 UTC. It wrote
+the same three swap lists line for line, with the same round figures, filler counts and
+guard-band results, in 1,755 s (search 1,258 s, shift 217 s, final 280 s). The views and
+sign-off were not run again on that database.
+
 What was not run
 ----------------
 
 - No ``make signoff`` from an empty build folder has built release 1.2. The trial reused run 19's
-  build folder, and the swap's search session ran at 450d528, before the fix of the list reading.
+  build folder, and its signed-off database came from a search session at 450d528, before the fix
+  of the list reading; the repeat through make at 1380d3b gave the same swaps.
 - The leakage check's failing demonstrations (``make checks-layout-fails`` runs them) ran once,
   on release 1.1's database: against itself it failed at 100.0% of the reference, and without the
   kit's FF libraries it failed with "no LVT library at the FF corner". ``make signoff`` does not

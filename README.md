@@ -185,7 +185,8 @@ the layers M1 to M7 and V0 to V6 against release 1.1's final database, and sets 
 The figures of run 20 are from the swap's own sessions where they name SRAM paths, and from
 sign-off and the project's checks otherwise (runs, run 20). Run 20 is a trial on run 19's build
 folder: the search session ran at 450d528 and the shift and final sessions at 6055d71, whose only
-change is how the swap list is read. The swap took 34 minutes on 8 threads.
+change is how the swap list is read. The swap took 34 minutes on 8 threads. Run through make at
+1380d3b, alone on the machine, the whole stage gave the same swaps line for line in 29 minutes.
 
 `make eco2-signoff` reruns release 1.2 from an existing release 1.1 database, and `make signoff`
 builds and signs off all three releases from an empty build folder. Release 1.2 is not signed off
