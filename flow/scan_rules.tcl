@@ -24,6 +24,30 @@ proc clock_port {iterm} {
   return ""
 }
 
+# Tell whether a clock pin is reached through a clock gate
+proc clock_gated {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return 0
+    }
+  }
+  return 0
+}
+
 # Find the register behind a data pin through buffers and inverters
 proc source_register {iterm} {
   set net [$iterm getNet]
@@ -45,8 +69,10 @@ proc source_register {iterm} {
 }
 
 # Sort plain flops into scan candidates and synchronizer first stages
-# A first stage samples a register of the other clock. It keeps its plain flop, so that no
-# chain can end on it and its input stays a single wire from the source.
+# A first stage samples a register of the other clock on every edge of its own, ungated clock. It
+# keeps its plain flop, so that no chain can end on it and its input stays a single wire from the
+# source. A flop on a gated clock that loads a register of the other clock is a qualified copy:
+# its gate opens only while the source holds, so it is a scan candidate like any other flop.
 proc scan_candidates {block} {
   set candidates {}
   set first_stages {}
@@ -56,7 +82,8 @@ proc scan_candidates {block} {
     }
     set clock [clock_port [$inst findITerm CLK]]
     set source [source_register [$inst findITerm D]]
-    if {$source ne "NULL" && [clock_port [$source findITerm CLK]] ne $clock} {
+    if {$source ne "NULL" && [clock_port [$source findITerm CLK]] ne $clock
+        && ![clock_gated [$inst findITerm CLK]]} {
       lappend first_stages $inst
     } else {
       lappend candidates $inst
