@@ -167,36 +167,41 @@ output beat, it keeps ``pix_out_valid`` and the beat unchanged until ``pix_out_r
 Output beats leave in order, and frames leave in the order in which they were taken.
 
 Within a frame the block takes a beat in every cycle in which one is offered, as long as
-``pix_out_ready`` is high. Line turns cost no cycle. The throughput figure is
-``2 x accepted beats / (last - first + 1)``, where ``first`` and ``last`` are the cycles of the
-first and last accepted beat of the frame. On 2,048-pixel lines with ``pix_out_ready`` high it must
-be 2.0. At most one output beat (two pixels) leaves per cycle. When ``pix_out_ready`` is low, the
-output waits and the input is held off, and no data is lost.
+``pix_out_ready`` is high and the output queue has room. Line turns cost no cycle. The throughput
+figure is ``2 x accepted beats / (last - first + 1)``, where ``first`` and ``last`` are the cycles
+of the first and last accepted beat of the frame. On 2,048-pixel lines with ``pix_out_ready`` high
+it must be 2.0. At most one output beat (two pixels) leaves per cycle. When ``pix_out_ready`` is
+low, the output waits and the input is held off, and no data is lost.
 
 The block holds the input off in these cases only:
 
 - Between frames ``pix_in_ready`` falls once the beats already accepted cover every row beat that
   the frame still expects, so the next start-of-frame beat is not accepted. It rises again when
-  the frame has left the pipeline after its flush passes.
+  the frame has left the pipeline after its flush passes. With ``pix_out_ready`` high and the next
+  start-of-frame beat offered at once, that beat is taken at most ``W/2`` cycles per flush pass
+  plus 27 cycles after the frame's last beat. The 27 cycles are ``OUT_RELEASE`` (the
+  specification, Credit and output queue) and four register stages of the input path.
 - The flush passes at the end of a frame take up to four passes of ``W/2`` cycles.
 - The block pads a short line or missing rows.
-- The output queue has no room while ``pix_out_ready`` is low.
+- The output queue has no room, after ``pix_out_ready`` has been low, until it has drained.
 
-After a malformed last row (short or long) the next start-of-frame beat can be accepted into the
-input buffer early, and ``pix_in_ready`` can then fall within that frame until the previous one has
-drained.
+After a malformed last row (short or long) or an early start of frame, the next start-of-frame
+beat can be accepted into the input buffer early, and ``pix_in_ready`` can then fall within that
+frame until the previous one has drained.
 
 Frames
 ======
 
 A frame starts with a beat whose ``pix_in_sof`` is 1, and ``pix_in_cam`` is read on that beat only.
 The block accepts a start-of-frame beat only when every beat of the previous frame has left the
-pipeline into the output queue, and ``pix_in_ready`` stays low for it until then. The beat then
-waits in the input buffer until the output queue has at least three free entries, which is the
-cycle after the beat crosses the port if the queue has that room, and later while the sink keeps
-the queue fuller. The cycle in which the beat leaves the input buffer is the frame start. At the
-frame start the context of the beat's camera is copied into the active set, a pending coefficient
-commit is applied, and the beat becomes beat 0 of row 0. A frame uses this copy to its end.
+pipeline into the output queue, and ``pix_in_ready`` stays low for it until then. At most 35 beats
+of the previous frame (36 at ``H_TAPS`` = 6) are then still to be sent on ``pix_out``. The
+start-of-frame beat waits in the input buffer until the output queue has at least three free
+entries, which is the ``clk_pix`` cycle that begins at the edge at which the beat crosses, if the
+queue has that room, and later while the sink keeps the queue fuller. The cycle in which the beat
+leaves the input buffer is the frame start. At the frame start the context of the beat's camera is
+copied into the active set, a pending coefficient commit is applied, and the beat becomes beat 0
+of row 0. A frame uses this copy to its end.
 
 Each line has ``W/2`` beats, and its last beat carries ``pix_in_eol``. Row ``r`` is complete at its
 ``W/2``-th beat, and the frame's input is complete after ``H`` rows. The block then runs its flush
@@ -227,8 +232,8 @@ A frame that breaks these rules is handled as follows. Flags stay set until you 
      - ``LINE_SHORT``
    * - Long line (no ``pix_in_eol`` on beat ``W/2-1``)
      - That beat ends the line. Later beats up to and including the next beat with
-       ``pix_in_eol`` are taken and discarded. If a start-of-frame beat comes first, the early
-       start rule applies.
+       ``pix_in_eol`` are taken and discarded. These beats are not stray, in the last row too. If
+       a start-of-frame beat comes first, the early start rule applies.
      - ``LINE_LONG``
    * - Early start of frame or too few rows (a start-of-frame beat before ``H`` rows are
        complete)
@@ -252,7 +257,8 @@ Registers
 
 The registers are in the ``clk_pix`` domain and are reset by ``rst_pix_n``. ``cfg_addr`` is a word
 address. Any address not listed, context words 5 to 7, and HCOEF taps ``k >= H_TAPS`` read as 0 and
-ignore writes without setting a flag. Bits not listed read as 0.
+ignore writes without setting a flag, also while the context is enabled or a commit is pending.
+Bits not listed read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -311,8 +317,9 @@ STATUS, COUNT and COMMIT
      - Content
    * - STATUS
      - 0
-     - frame active, set at the frame start of an enabled camera and cleared when that frame's
-       last output beat has been issued to the output queue
+     - frame active, set at the frame start of an enabled camera and cleared when that frame has
+       ended: its rows are complete or padded, its flush passes are done and its last output beat
+       has been issued to the output queue
    * -
      - 1
      - commit pending, the same as COMMIT bit 0
@@ -324,7 +331,7 @@ STATUS, COUNT and COMMIT
      - ``H_TAPS``
    * - COUNT
      - 15:0
-     - frames completed (output frame issued to the output queue in full), wraps
+     - frames completed (ended as for STATUS bit 0), wraps
    * -
      - 31:16
      - frames dropped, wraps
@@ -344,10 +351,10 @@ FLAGS
      - Set when
    * - 0
      - ``LINE_SHORT``
-     - a line ends early and is padded
+     - ``pix_in_eol`` comes before beat ``W/2-1``
    * - 1
      - ``LINE_LONG``
-     - a line runs past ``W/2`` beats and is cut
+     - beat ``W/2-1`` of a line has no ``pix_in_eol``
    * - 2
      - ``FRAME_SHORT``
      - a start-of-frame beat arrives before the frame's rows are complete
@@ -366,6 +373,10 @@ FLAGS
 
 Writing 1 to a bit clears it and writing 0 leaves it. If an event sets a flag in the same cycle as
 a write clears it, the flag stays set.
+
+``LINE_SHORT``, ``LINE_LONG``, ``FRAME_SHORT`` and ``STRAY`` are each set two ``clk_pix`` cycles
+after the block handles the beat that causes it at the head of its input buffer, and that beat can
+wait there while the frame before it is padded and flushed.
 
 Contexts
 --------
@@ -456,7 +467,9 @@ The register port uses a level handshake on ``clk_cfg``:
   answer has fallen, so it is enough to present the new fields from the cycle after ``cfg_ack``.
 
 The number of cycles to ``cfg_ack`` depends on the phase between the clocks, and your host must wait
-for ``cfg_ack`` rather than count cycles.
+for ``cfg_ack`` rather than count cycles. Outside a reset, ``cfg_ack`` comes at most 6 ``clk_pix``
+cycles plus 4 ``clk_cfg`` cycles after the capture cycle ``t0`` in the table below. This bound
+covers one two-flop synchronizer each way and the strobe, fetch and answer registers.
 
 .. list-table::
    :header-rows: 1
@@ -688,7 +701,8 @@ alone with the outcomes below. While the chains shift in scan mode both resets a
        captured address and write data follow the port while ``cfg_req`` is high and no answer
        is pending, but no transfer starts from them.
      - ``cfg_ack`` low from the first ``clk_cfg`` edge after ``rst_cfg_n`` falls, ``cfg_rdata`` 0
-       with it from release 1.1, and no transfer starts
+       with it from release 1.1, and no transfer starts. Your host drops ``cfg_req`` while
+       ``rst_cfg_n`` is low. A request still high after the release is a new transfer.
 
 No port takes a transfer while the logic behind it is in reset. ``pix_in_ready`` and
 ``pix_out_valid`` stay low until the synchronized release reaches the pixel side. A beat offered in
