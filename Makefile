@@ -341,8 +341,7 @@ picture: $(FINAL_DEF)
 # Liberty model is written in a session of its own, with one corner loaded.
 VIEW_CORNERS := SS TT FF
 VIEW_SPEF    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rainstorm_bsc_$(corner).spef)
-VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rainstorm_bsc_func_$(corner).lib) \
-                $(VIEWS_DIR)/rainstorm_bsc_shift_SS.lib
+VIEW_LIBS    := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rainstorm_bsc_$(mode)_$(corner).lib))
 VIEW_SDC     := $(VIEWS_DIR)/rainstorm_bsc_func.sdc $(VIEWS_DIR)/rainstorm_bsc_shift.sdc
 
 $(VIEW_SPEF) &: $(FINAL_DB) flow/extract.tcl
@@ -359,6 +358,10 @@ $(VIEW_LIBS) $(VIEW_SDC) &: $(VIEW_SPEF) scripts/write_views.tcl constraints/fun
 	  SPEF=$(VIEWS_DIR)/rainstorm_bsc_FF.spef $(OPENROAD) scripts/write_views.tcl)
 	$(call run,views_shift_SS,$(VIEW_ENV) CORNER=SS MODE=shift SDC=constraints/shift.sdc \
 	  SPEF=$(VIEWS_DIR)/rainstorm_bsc_SS.spef $(OPENROAD) scripts/write_views.tcl)
+	$(call run,views_shift_TT,$(VIEW_ENV) CORNER=TT MODE=shift SDC=constraints/shift.sdc \
+	  SPEF=$(VIEWS_DIR)/rainstorm_bsc_TT.spef $(OPENROAD) scripts/write_views.tcl)
+	$(call run,views_shift_FF,$(VIEW_ENV) CORNER=FF MODE=shift SDC=constraints/shift.sdc \
+	  SPEF=$(VIEWS_DIR)/rainstorm_bsc_FF.spef $(OPENROAD) scripts/write_views.tcl)
 
 # Read the views back
 # Fresh sessions read the technology LEF and the abstract, first against the final database and the
@@ -387,7 +390,7 @@ $(READBACK_DIR)/func.ok: $(VIEWS_DIR)/rainstorm_bsc.lef $(VIEW_LIBS) $(STACK_FIL
 
 $(READBACK_DIR)/shift.ok: $(VIEWS_DIR)/rainstorm_bsc.lef $(VIEW_LIBS) $(STACK_FILES) scripts/read_timing_views.tcl
 	@mkdir -p $(READBACK_DIR)
-	$(call run,read_shift,$(READBACK_ENV) MODE=shift CORNERS=SS $(OPENROAD) scripts/read_timing_views.tcl)
+	$(call run,read_shift,$(READBACK_ENV) MODE=shift CORNERS="$(VIEW_CORNERS)" $(OPENROAD) scripts/read_timing_views.tcl)
 	$(call no_warnings,read_shift)
 	@touch $@
 

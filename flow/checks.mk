@@ -107,6 +107,8 @@ LAYOUT_DB       ?= $(firstword $(wildcard $(BUILD)/final/rainstorm_bsc.odb $(BUI
 GRID_DB_CHECKED ?= $(firstword $(wildcard $(BUILD)/final/rainstorm_bsc.odb $(BUILD)/place/detail_place.odb) $(BUILD)/floorplan/power_grid.odb)
 # The chains are ordered again on the clock tree, so a database from the tree on has the tree's list.
 SCAN_CHAIN_LIST ?= $(if $(wildcard $(BUILD)/final/rainstorm_bsc.odb),$(BUILD)/cts/chains.txt,$(BUILD)/place/chains.txt)
+# Every flop of the netlist that the layout was built from must be on a chain but the listed stages.
+SCAN_SYNTH_NETLIST ?= $(BUILD)/synth/rainstorm_bsc.v
 UTILIZATION_DB  ?= $(BUILD)/floorplan/scan_swap.odb
 CHECK_TECH_LEF  ?= $(BUILD)/platform/asap7_tech_7m.lef
 
@@ -117,7 +119,8 @@ CHECK_TECH_LEF  ?= $(BUILD)/platform/asap7_tech_7m.lef
 
 # Scan shift through every chain
 check-scan-shift:
-	$(PYTHON) scripts/checks/scan_shift.py --db $(LAYOUT_DB) --chains $(SCAN_CHAIN_LIST) --out $(CHECKS_DIR)/scan_shift
+	$(PYTHON) scripts/checks/scan_shift.py --db $(LAYOUT_DB) --chains $(SCAN_CHAIN_LIST) --synth-netlist $(SCAN_SYNTH_NETLIST) \
+	  --out $(CHECKS_DIR)/scan_shift
 
 # Show that the run catches two flops of chain 3 with their scan inputs exchanged
 check-scan-shift-fails:
@@ -125,6 +128,7 @@ check-scan-shift-fails:
 	INPUT_DB=$(LAYOUT_DB) CHAIN_LIST=$(SCAN_CHAIN_LIST) CHAIN=3 OUTPUT_NETLIST=$(CHECKS_DIR)/scan_shift_fails/swapped.v \
 	  $(CHECKS_OPENROAD) scripts/checks/swap_scan_input.tcl
 	if $(PYTHON) scripts/checks/scan_shift.py --netlist $(CHECKS_DIR)/scan_shift_fails/swapped.v --chains $(SCAN_CHAIN_LIST) \
+	  --synth-netlist $(SCAN_SYNTH_NETLIST) \
 	  --out $(CHECKS_DIR)/scan_shift_fails 2>&1 | tee $(CHECKS_DIR)/scan_shift_fails/check.log; then \
 	  echo "check-scan-shift-fails: the run passed a swapped scan input"; exit 1; fi
 	grep 'CHECK scan_shift FAIL 1 of 8 chains broken (chain 3)' $(CHECKS_DIR)/scan_shift_fails/check.log

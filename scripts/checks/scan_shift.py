@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 from gate_level import MACRO_MODEL, ROOT, GateLevelError, netlist_masters, run, verilate, write_cell_models, write_netlist
@@ -16,6 +17,17 @@ finish = CHECK.finish
 progress = CHECK.progress
 HARNESS = ROOT / "scripts/checks/scan_shift_tb.sv"
 CHAIN_HEADER = re.compile(r"^chain (\d+) (\S+) (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\]$")
+FLOP_CELL = re.compile(r"^\s*((?:DFF|SDF|ASYNC)\w*_ASAP7_75t_(?:SL|L|R))\s+(\\\S+|[A-Za-z_]\w*)\s*\(", re.M)
+# The flops that stay off the chains: the first stages of the two register port synchronizers and
+# both stages of the two reset synchronizers (specification, Scan)
+OFF_CHAIN_STAGES = (
+    r"u_cfg_cdc\.request_sync\.stage1_q",
+    r"u_cfg_cdc\.answer_sync\.stage1_q",
+    r"u_pix_reset\.stage1_q",
+    r"u_pix_reset\.stage2_q",
+    r"u_cfg_reset\.stage1_q",
+    r"u_cfg_reset\.stage2_q",
+)
 MARGIN_CYCLES = 100
 CHAINS = 8
 # The build took 402 s in run 10 (4 threads); in run 11, beside another run's detailed routing
@@ -53,6 +65,30 @@ def read_chains(path):
     return chains
 
 
+def plain_name(name):
+    return name.replace("\\", "")
+
+
+def synthesized_flops(path):
+    text = re.sub(r"/\*.*?\*/|//[^\n]*", "", path.read_text(), flags=re.S)
+    return {plain_name(name): cell for cell, name in FLOP_CELL.findall(text)}
+
+
+def compare_flops(chains, synthesized):
+    """Flops off the chains other than the listed stages, and chain entries that synthesis lacks."""
+    on_chains = [plain_name(flop) for chain in chains for flop in chain["flops"]]
+    unknown = sorted(set(on_chains) - set(synthesized))
+    repeated = sorted(name for name, count in Counter(on_chains).items() if count > 1)
+    off_chains = sorted(set(synthesized) - set(on_chains))
+    stages = {}
+    for pattern in OFF_CHAIN_STAGES:
+        matches = [name for name in off_chains if re.match(pattern + r"\b", name)]
+        stages[pattern] = matches
+    listed = {name for matches in stages.values() for name in matches}
+    unlisted = [name for name in off_chains if name not in listed]
+    return unknown, repeated, off_chains, stages, unlisted
+
+
 def delay_matches(inputs, outputs, delay, inverted):
     return all(outputs[cycle] == inputs[cycle - delay + 1] ^ inverted
                for cycle in range(delay - 1, len(outputs)))
@@ -65,6 +101,8 @@ def main():
                         help="stitched database, written out as a netlist")
     source.add_argument("--netlist", help="stitched gate-level netlist in place of a database")
     parser.add_argument("--chains", default=str(ROOT / "build/cts/chains.txt"))
+    parser.add_argument("--synth-netlist", default=str(ROOT / "build/synth/rainstorm_bsc.v"),
+                        help="synthesized netlist, whose flops must all be on the chains but the listed stages")
     parser.add_argument("--out", default=str(ROOT / "build/checks/scan_shift"))
     args = parser.parse_args()
 
@@ -81,6 +119,36 @@ def main():
     longest = max(chain["length"] for chain in chains)
     for chain in chains:
         progress(f"chain {chain['index']} on {chain['clock']}, {chain['length']} flops")
+
+    # Compare the chains with the synthesized flops
+    synth_netlist = Path(args.synth_netlist)
+    if not synth_netlist.is_file():
+        finish(False, f"synthesized netlist {synth_netlist} not found")
+    synthesized = synthesized_flops(synth_netlist)
+    if not synthesized:
+        finish(False, f"{synth_netlist} holds no flop")
+    unknown, repeated, off_chains, stages, unlisted = compare_flops(chains, synthesized)
+    progress(f"{len(synthesized)} synthesized flops, {len(synthesized) - len(off_chains)} on the chains, "
+             f"{len(off_chains)} off them")
+    coverage_failures = []
+    for name in unknown[:10]:
+        progress(f"chained flop {name} is not in the synthesized netlist")
+    if unknown:
+        coverage_failures.append(f"{len(unknown)} chained flops not synthesized")
+    for name in repeated[:10]:
+        progress(f"flop {name} is on the chains more than once")
+    if repeated:
+        coverage_failures.append(f"{len(repeated)} flops chained twice")
+    for pattern, matches in stages.items():
+        if len(matches) != 1:
+            progress(f"listed stage {pattern} matches {len(matches)} flops off the chains, expected 1")
+            coverage_failures.append(f"stage {pattern} matched {len(matches)} times")
+        else:
+            progress(f"off the chains as listed: {matches[0]} ({synthesized[matches[0]]})")
+    for name in unlisted:
+        progress(f"off the chains and not a listed stage: {name} ({synthesized[name]})")
+    if unlisted:
+        coverage_failures.append(f"{len(unlisted)} flops off the chains that are not listed stages")
 
     # Get the netlist
     if args.netlist:
@@ -139,8 +207,11 @@ def main():
     flops = sum(chain["length"] for chain in chains)
     if failures:
         listed = " ".join(map(str, failures))
-        finish(False, f"{len(failures)} of {len(chains)} chains broken (chain {listed}), {flops} flops listed")
-    finish(True, f"{len(chains)} chains, {flops} flops, every pattern out after exactly its chain length")
+        coverage_failures.insert(0, f"{len(failures)} of {len(chains)} chains broken (chain {listed})")
+    if coverage_failures:
+        finish(False, f"{', '.join(coverage_failures)}, {flops} flops listed")
+    finish(True, f"{len(chains)} chains, {flops} flops, every pattern out after exactly its chain length, "
+                 f"every synthesized flop on a chain but the {len(OFF_CHAIN_STAGES)} listed stages")
 
 
 if __name__ == "__main__":
