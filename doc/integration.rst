@@ -38,7 +38,7 @@ and the rest into ``build/views/``. The sign-off state of these views is given i
        the grid. Obstructions cover the whole die on M1 to M7 and on the threshold-voltage implant
        layers, so no wire of yours may cross the block.
    * - Liberty (``rainstorm_bsc_MODE_CORNER.lib``)
-     - one model for each mode and corner: ``func`` at SS, TT and FF, and ``shift`` at SS. Each is
+     - one model for each mode and corner, ``func`` and ``shift`` each at SS, TT and FF. Each is
        written in an OpenROAD session of its own, with the kit's cells of that corner only, the
        SPEF of the final database, propagated clocks and the mode's SDC without driving cells. It
        holds the clock-to-output arcs of the outputs, setup and hold of the inputs, and the minimum
@@ -55,7 +55,8 @@ and the rest into ``build/views/``. The sign-off state of these views is given i
 The corners are the kit's: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at 0.77 V and
 0 C. In functional mode ``scan_en`` is held at 0, so no arc starts from it. In shift mode
 ``scan_en`` is held at 1 and the model is used for the scan ports (``scan_in``, ``scan_out``) at
-100 MHz.
+100 MHz. Check the hold of your scan connections with the FF shift model, since these short paths
+have the least hold slack there.
 
 Note that the kit's clock gate models disable their default arc when the test enable is held at 1,
 so that no clock reaches a gated register in shift mode. The views step therefore reads the kit's
@@ -465,8 +466,8 @@ Test
 
 Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]`` at 100 MHz with ``scan_en`` high.
 ``scan_en`` also opens every clock gate. Every scan flop has only an inverted output, so each
-stage inverts. The first stages of the synchronizers and the reset synchronizers are not on the
-chains. The flow writes the chain list with each chain's order to ``build/cts/chains.txt`` once
+stage inverts. Every flop is on a chain except the first stages of the two register port
+synchronizers and the two stages of each reset synchronizer. The flow writes the chain list with each chain's order to ``build/cts/chains.txt`` once
 the chains are ordered on the clock tree.
 
 .. list-table::

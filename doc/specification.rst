@@ -846,8 +846,13 @@ take seven strips of equal flop count from west to east. Chain 7 is a short chai
 No chain crosses a clock, so no lockup latch is needed. Once the clock tree is built, each chain is
 ordered leaf by leaf on it, which took the hold buffers of the tree's repair from 10,838 in run 11
 to 4,629 in run 12. The tree's repair in run 15 inserted 2,045. The test enables of the ICGs take
-``scan_en``. The first stages of the synchronizers keep plain flops and stay off the chains, so no
-chain ends on one. Shift runs at 100 MHz on both clocks. The scan ports are in the RTL from the
+``scan_en``. Every flop is on a chain but six. The first stages of the two register port
+synchronizers sample on every edge of their own, ungated clock. They keep plain flops and stay
+off the chains, so no chain ends on one. The two stages of each reset synchronizer are
+asynchronous-reset flops without a scan twin and stay off too. The copies of the register access
+into ``clk_pix`` also load from ``clk_cfg`` registers, but through a clock gate that opens only
+while their source holds, so they are scan flops like any other. Shift runs at 100 MHz on both
+clocks. The scan ports are in the RTL from the
 start, and ``scan_out`` is tied low until the chains are stitched.
 
 Floorplan

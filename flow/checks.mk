@@ -13,9 +13,9 @@ CHECK_NETLIST ?= $(BUILD)/synth/rainstorm_bsc.v
 
 # The gate-level simulations take about 20 minutes together, so they run with sign-off, not in CI.
 checks: check-reset-x check-reset-x-netlist check-latency check-gated-flops check-slvt-share \
-        check-grid-share check-utilization
+        check-grid-share check-utilization check-scan-flops
 checks-fails: check-reset-x-fails check-latency-fails check-gated-flops-fails check-slvt-share-fails \
-              check-grid-share-fails check-utilization-fails
+              check-grid-share-fails check-utilization-fails check-scan-flops-fails
 checks-layout: check-scan-shift check-idle-power check-clock-skew-tree check-clock-skew check-ir-table check-leakage
 checks-layout-fails: check-scan-shift-fails check-idle-power-fails check-clock-skew-tree-fails check-clock-skew-fails \
   check-ir-table-fails check-leakage-fails
@@ -112,7 +112,7 @@ SCAN_SYNTH_NETLIST ?= $(BUILD)/synth/rainstorm_bsc.v
 UTILIZATION_DB  ?= $(BUILD)/floorplan/scan_swap.odb
 CHECK_TECH_LEF  ?= $(BUILD)/platform/asap7_tech_7m.lef
 
-.PHONY: check-scan-shift check-scan-shift-fails \
+.PHONY: check-scan-shift check-scan-shift-fails check-scan-flops check-scan-flops-fails \
         check-idle-power check-idle-power-fails \
         check-grid-share check-grid-share-fails \
         check-utilization check-utilization-fails
@@ -121,6 +121,22 @@ CHECK_TECH_LEF  ?= $(BUILD)/platform/asap7_tech_7m.lef
 check-scan-shift:
 	$(PYTHON) scripts/checks/scan_shift.py --db $(LAYOUT_DB) --chains $(SCAN_CHAIN_LIST) --synth-netlist $(SCAN_SYNTH_NETLIST) \
 	  --out $(CHECKS_DIR)/scan_shift
+
+# Compare the chains with the synthesized flops, without shifting
+check-scan-flops:
+	$(PYTHON) scripts/checks/scan_shift.py --flops-only --chains $(SCAN_CHAIN_LIST) --synth-netlist $(SCAN_SYNTH_NETLIST) \
+	  --out $(CHECKS_DIR)/scan_flops
+
+# Show that the comparison catches a flop taken off chain 0
+check-scan-flops-fails:
+	@mkdir -p $(CHECKS_DIR)/scan_flops_fails
+	awk '/^chain 0 / { $$4 -= 1; print; drop = 1; next } drop && !/^#/ { drop = 0; next } { print }' $(SCAN_CHAIN_LIST) \
+	  > $(CHECKS_DIR)/scan_flops_fails/chains.txt
+	if $(PYTHON) scripts/checks/scan_shift.py --flops-only --chains $(CHECKS_DIR)/scan_flops_fails/chains.txt \
+	  --synth-netlist $(SCAN_SYNTH_NETLIST) --out $(CHECKS_DIR)/scan_flops_fails 2>&1 | tee $(CHECKS_DIR)/scan_flops_fails/check.log; then \
+	  echo "check-scan-flops-fails: the check passed a flop off the chains"; exit 1; fi
+	grep 'CHECK scan_flops FAIL 1 flops off the chains that are not listed stages' $(CHECKS_DIR)/scan_flops_fails/check.log
+	@echo "check-scan-flops-fails: the check caught the flop off the chains as expected"
 
 # Show that the run catches two flops of chain 3 with their scan inputs exchanged
 check-scan-shift-fails:

@@ -19,14 +19,15 @@ HARNESS = ROOT / "scripts/checks/scan_shift_tb.sv"
 CHAIN_HEADER = re.compile(r"^chain (\d+) (\S+) (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\]$")
 FLOP_CELL = re.compile(r"^\s*((?:DFF|SDF|ASYNC)\w*_ASAP7_75t_(?:SL|L|R))\s+(\\\S+|[A-Za-z_]\w*)\s*\(", re.M)
 # The flops that stay off the chains: the first stages of the two register port synchronizers and
-# both stages of the two reset synchronizers (specification, Scan)
+# both stages of the two reset synchronizers (specification, Scan). Synthesis names the second
+# stage of a reset synchronizer after the reset that it drives.
 OFF_CHAIN_STAGES = (
     r"u_cfg_cdc\.request_sync\.stage1_q",
     r"u_cfg_cdc\.answer_sync\.stage1_q",
     r"u_pix_reset\.stage1_q",
-    r"u_pix_reset\.stage2_q",
+    r"pix_rst_n",
     r"u_cfg_reset\.stage1_q",
-    r"u_cfg_reset\.stage2_q",
+    r"cfg_rst_n",
 )
 MARGIN_CYCLES = 100
 CHAINS = 8
@@ -104,7 +105,13 @@ def main():
     parser.add_argument("--synth-netlist", default=str(ROOT / "build/synth/rainstorm_bsc.v"),
                         help="synthesized netlist, whose flops must all be on the chains but the listed stages")
     parser.add_argument("--out", default=str(ROOT / "build/checks/scan_shift"))
+    parser.add_argument("--flops-only", action="store_true",
+                        help="compare the chains with the synthesized flops and shift nothing")
     args = parser.parse_args()
+    if args.flops_only:
+        global finish, progress
+        flops_check = Check("scan_flops")
+        finish, progress = flops_check.finish, flops_check.progress
 
     out_dir = Path(args.out)
     out_dir.mkdir(parents=True, exist_ok=True)
@@ -149,6 +156,12 @@ def main():
         progress(f"off the chains and not a listed stage: {name} ({synthesized[name]})")
     if unlisted:
         coverage_failures.append(f"{len(unlisted)} flops off the chains that are not listed stages")
+
+    if args.flops_only:
+        if coverage_failures:
+            finish(False, f"{', '.join(coverage_failures)}, {len(synthesized) - len(off_chains)} flops on the chains")
+        finish(True, f"{len(synthesized) - len(off_chains)} of {len(synthesized)} synthesized flops on the chains, "
+                     f"the {len(OFF_CHAIN_STAGES)} listed stages off them")
 
     # Get the netlist
     if args.netlist:
