@@ -478,20 +478,16 @@ the chains are ordered on the clock tree.
      - Clock
      - Ports
      - Length
-   * - 0, 1, 3, 5
+   * - 0 to 6
      - ``clk_pix``
      - ``scan_in[i]``, ``scan_out[i]``
-     - 1,765 flops each (run 17)
-   * - 2, 4, 6
-     - ``clk_pix``
-     - ``scan_in[i]``, ``scan_out[i]``
-     - 1,766 flops each (run 17)
+     - 1,771 flops each (run 21)
    * - 7
      - ``clk_cfg``
      - ``scan_in[7]``, ``scan_out[7]``
-     - 74 flops (run 17)
+     - 74 flops (run 21)
    * - all
      -
      -
-     - 12,432 flops, each pattern out after exactly its chain length (run 17, ``make
+     - 12,471 of the 12,477 flops, each pattern out after exactly its chain length (run 21, ``make
        check-scan-shift`` on the final netlist)

@@ -882,7 +882,7 @@ of sites (0.054 µm). The die adds a margin of 2.16 µm on every side of the cor
    * - Scan swap
      - not counted
      - 905.6 µm² (12,422 flops)
-     - 906.3 µm² (12,432 flops)
+     - 909.1 µm² (12,471 flops, run 21)
    * - Nine macros of 16.72 x 84 µm
      - 12,640 µm²
      - 12,640.3 µm²
