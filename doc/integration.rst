@@ -8,12 +8,10 @@ the west and east edges, its register port, clocks and resets on the north edge,
 ports on the south edge. The behaviour at the ports is given in the Port and register interface,
 and the design in the Rainstorm-BSC specification.
 
-The block is signed off by run 17 of the run table, and the views that you receive are that
-run's. Run 17 repeats run 16 at the release commit, alone on the machine: its ECO lines, sign-off
-figures and project checks equal run 16's. Every figure below names the run that produced it. A
-figure that names run 16 was read on run 16 and not read again on run 17. Where a figure names
-run 15, run 16 repeats it, since every stage before the ECO gave the same databases in both
-runs.
+The block is signed off by run 21 of the run table, and the views that you receive are that
+run's. Every figure below names the run that produced it. Runs 15 to 17 had the same flow but for
+the scan rule, so a figure that names one of them was read on a layout that differs from run 21's
+in placement and wiring, and was not read again on run 21.
 
 Views
 =====
@@ -117,18 +115,18 @@ The outline is fixed at RTL freeze as a 1.6:1 rectangle, long side west to east,
      - Source
    * - Die (the LEF boundary)
      - 285.984 x 178.740 µm (1.6000:1, 51,116.8 µm²)
-     - run 17, LEF abstract and final DEF
+     - run 21, LEF abstract and final DEF
    * - Core, inside the die by 2.16 µm on every side
      - 281.664 x 174.420 µm (49,127.8 µm²)
-     - run 17, rows of the final DEF
+     - run 21, rows of the final DEF
    * - Layers
      - M1 to M7, with no shape above M7
-     - run 17, GDS layer check of ``make views`` and ``signoff`` routing
+     - run 21, GDS layer check of ``make views`` and ``signoff`` routing
 
 The pins stand in four groups, with x from the west edge and y from the south edge of the die. The
 floorplan confines each group to a region of its edge on the fixed outline, and the pin placer
-picks the positions inside it by wire length, so in run 17 each group takes only part of its
-region. Take the position of each pin from the LEF.
+picks the positions inside it by wire length, so each group takes only part of its region. Run
+21's LEF equals run 17's byte for byte. Take the position of each pin from the LEF.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +137,7 @@ region. Take the position of each pin from the LEF.
      - Pins
      - Layer
      - Region of the floorplan
-     - Pin centres in run 17
+     - Pin centres in runs 17 and 21
    * - West
      - ``pix_in_*``
      - 31
@@ -183,19 +181,19 @@ adds to it, so the two levels share the rail's limit.
      - Source
    * - Feed points
      - 45 for VDD, 50 for VSS
-     - run 17, Power grid hand-off table
+     - run 21, Power grid hand-off table
    * - Share of M7 tracks taken by the grid
      - 4.85% (at most 30%)
-     - run 17, ``make check-grid-share``
+     - run 21, ``make check-grid-share``
    * - Static IR drop, 3 mW added per SRAM
-     - VDD 2.66%, VSS 2.04% of 0.7 V (at most 3%)
-     - run 17, ``make check-ir-table``
+     - VDD 2.66%, VSS 1.96% of 0.7 V (at most 3%)
+     - run 21, ``make check-ir-table``
    * - Power at full load, typical corner
-     - 24.2 mW in standard cells and 25.4 mW of SRAM Liberty power
-     - run 17, Power grid hand-off table
+     - 24.5 mW in standard cells and 25.4 mW of SRAM Liberty power
+     - run 21, Power grid hand-off table
    * - Standard-cell power with the stream idle
-     - 2.785 mW, 12.0% of 23.195 mW at full load on the final layout
-     - run 17, ``make check-idle-power``
+     - 2.847 mW, 12.1% of 23.449 mW at full load on the final layout
+     - run 21, ``make check-idle-power``
 
 Clocks
 ======
@@ -216,23 +214,23 @@ block's clock pins against your own registers with the figures below.
      - Spread over every ``clk_pix`` sink
      - Source
    * - SS
-     - 290.8 ps
-     - 62.2 ps (266.3 to 328.5 ps)
-     - run 17, ``make check-clock-skew`` and ``signoff`` clocks
+     - 299.3 ps
+     - 47.7 ps (276.2 to 323.9 ps)
+     - run 21, ``make check-clock-skew`` and ``signoff`` clocks
    * - TT
-     - 215.1 ps
-     - 55.6 ps (195.3 to 250.9 ps)
-     - run 17, ``make check-clock-skew`` and ``signoff`` clocks
+     - 221.4 ps
+     - 39.2 ps (202.6 to 241.8 ps)
+     - run 21, ``make check-clock-skew`` and ``signoff`` clocks
    * - FF
-     - 173.2 ps
-     - 51.6 ps (155.8 to 207.4 ps)
-     - run 17, ``make check-clock-skew`` and ``signoff`` clocks
+     - 178.3 ps
+     - 38.6 ps (161.5 to 200.2 ps)
+     - run 21, ``make check-clock-skew`` and ``signoff`` clocks
 
-The spread is taken over every ``clk_pix`` register and SRAM clock pin of run 17's final layout
+The spread is taken over every ``clk_pix`` register and SRAM clock pin of run 21's final layout
 with its extracted parasitics, one corner to a session, each arrival midway between the early and
 the late path. The mean is the mean arrival at the registers. The SRAM clock pins lie inside the
-registers' spread at every corner (270.4 to 285.9 ps at SS, 200.7 to 216.1 at TT, 162.5 to
-177.7 at FF), so the spread is the registers' own, within the block's 80 ps limit.
+registers' spread at every corner (277.9 to 294.8 ps at SS, 205.6 to 220.8 at TT, 166.1 to
+182.4 at FF), so the spread is the registers' own, within the block's 80 ps limit.
 
 Hold is repaired inside the block with a margin, so that flat timing at the top level does not
 find new hold misses at the block's registers.
@@ -248,14 +246,14 @@ find new hold misses at the block's registers.
      - 10 ps at FF and SS
      - the specification, Timing margins
    * - Worst hold slack after the ECO
-     - +10.0 ps at FF, +14.8 ps at TT, +16.9 ps at SS
-     - run 17, ``signoff`` slack
+     - +10.0 ps at FF, +12.6 ps at TT, +15.6 ps at SS
+     - run 21, ``signoff`` slack
    * - Hold margin kept in the delivered block
      - 10.0 ps at FF, the planned margin
-     - run 17
+     - run 21
 
 In runs 16 and 17 the third ECO round repaired hold on the routed result of the second and its routing
-kept the planned 10 ps at FF. In run 15, with two rounds, 9.6 ps were left. The table below gives the earlier
+kept the planned 10 ps at FF. In run 21 the second round reached it and the third found nothing to change. In run 15, with two rounds, 9.6 ps were left. The table below gives the earlier
 runs. Runs 11 and 12 lost the margin when their ECO routed every net again. Run 13's ECO routes
 only the nets that it changes, and lost it when the changed cells were legalised next to the
 upsized clock gates, before its routing. Run 14's second ECO round repairs hold on the routed

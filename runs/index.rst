@@ -239,3 +239,14 @@ standard cells without fill, taps and decap.
      - 75,258
      - 11,357
      - Run 20: release 1.2 swap tried on release 1.1's database
+   * - 21
+     - 9465b9e (synthesis, floorplan), 175f8cf (to the views), a73016b (sign-off and checks)
+     - full scan: release 1.0 from an empty folder and its release 1.1 ECO, release runs of both; release 1.2's swap killed for want of memory
+     - +11.6 after the ECO; +11.6 after the release 1.1 ECO
+     - 0.0
+     - +10.0 ps at FF (both releases)
+     - 0
+     - 0 router violations; DRC and LVS passed; SIGNOFF PASS for both configurations
+     - 75,343 and 75,375
+     - 11,377 and 11,380
+     - Run 21: full scan, releases 1.0 and 1.1 laid out again
