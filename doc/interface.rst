@@ -179,8 +179,7 @@ The block holds the input off in these cases only:
   the frame still expects, so the next start-of-frame beat is not accepted. It rises again when
   the frame has left the pipeline after its flush passes. With ``pix_out_ready`` high and the next
   start-of-frame beat offered at once, that beat is taken at most ``W/2`` cycles per flush pass
-  plus 27 cycles after the frame's last beat. The 27 cycles are ``OUT_RELEASE`` (the
-  specification, Credit and output queue) and four register stages of the input path.
+  plus 28 cycles after the frame's last beat.
 - The flush passes at the end of a frame take up to four passes of ``W/2`` cycles.
 - The block pads a short line or missing rows.
 - The output queue has no room, after ``pix_out_ready`` has been low, until it has drained.
