@@ -124,7 +124,9 @@ eco2-signoff-checks: $(ECO1_NETLIST) $(ECO1_SRC)/rtl.ok
 	grep -h '^CHECK ' $(BUILD)/logs/eco2_checks.log $(BUILD)/logs/eco2_checks_layout.log $(BUILD)/logs/eco2_checks_views.log; \
 	exit $$status
 
-# The configuration reads, and its locked files equal the lock, for continuous integration
-test-eco2-configuration:
+# The configuration reads, its locked files equal the lock where one is present, and its design
+# (release 1.1's patched RTL) passes the design check, for continuous integration. Without a lock
+# to compare, the lock check is not applicable, and a run of it alone judges nothing and fails.
+test-eco2-configuration: $(ECO1_SRC)/rtl.ok
 	signoff validate signoff/rainstorm_bsc_eco2.toml
-	$(ECO2_SIGNOFF) --only lock --out $(SIGNOFF_CI)/eco2_lock
+	$(ECO2_SIGNOFF) --only lock,design --out $(SIGNOFF_CI)/eco2_configuration

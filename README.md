@@ -281,7 +281,7 @@ and the sign-off command `signoff`, which judges every build and is the project'
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: model tests, `signoff --only lock,design,bench,coverage,mutants`, `signoff --only lock,design,bench` for the release 1.1 ECO's patched copy, `signoff validate` and `signoff --only lock` for release 1.2's configuration, the flow through global placement (without timing-driven reweighting, see the Makefile) with the floorplan and scan check, `signoff --early` on the placed database, and the project's own checks with their failing demonstrations |
+| `make test` | the test command: model tests, `signoff --only lock,design,bench,coverage,mutants`, `signoff --only lock,design,bench` for the release 1.1 ECO's patched copy, `signoff validate` and `signoff --only lock,design` for release 1.2's configuration, the flow through global placement (without timing-driven reweighting, see the Makefile) with the floorplan and scan check, `signoff --early` on the placed database, and the project's own checks with their failing demonstrations |
 | `make place` | synthesis, floorplan, scan swap, taps, power grid, placement and scan stitching |
 | `make global-route`, `make route` | the clock tree with its balancing, timing repair, and global or detailed routing |
 | `make views` | ECO, finish, GDS and the hand-off views (LEF, Liberty per mode at SS, TT and FF, netlist, SPEF, SDC) and their read-back |
