@@ -294,9 +294,10 @@ and the sign-off command `signoff`, which judges every build and is the project'
 
 `build/` holds every result and can be deleted at any time; each stage reruns only when the content
 of its inputs changes. Every stage runs at 8 threads unless `THREADS` is given; the releases'
-figures hold at that count. `.ci/run`, which runs `make test`, passed with exit status 0 in 15 minutes 38 seconds at 16c41ce
-(01:57 to 02:12 UTC on 30 December), from an empty build folder with an empty HOME, alone on the
-machine; the later commits change only documents and run records. Run 21 took 2 hours 41 minutes on 8 threads from synthesis
+figures hold at that count. `.ci/run`, which runs `make test`, passed with exit status 0 in 13 minutes 19 seconds at b990a3e
+(03:19 to 03:33 UTC on 30 December), from a fresh clone with an empty build folder, an empty HOME
+and no lock beside the checkout (so each sign-off run reports its lock check not applicable), alone
+on the machine; the later commits change only documents. Run 21 took 2 hours 41 minutes on 8 threads from synthesis
 to release 1.0's views and 34 minutes more to release 1.1's, sharing the machine with the rebuild
 of the old flow; 33 minutes of it were release 1.0's detailed routing and 69 its ECO. Its two
 sign-off commands and the project's checks took 39 minutes side by side.
